@@ -7,6 +7,10 @@ export SDC_FILE = flow/flow.sdc
 export TRF_FLOW_SDC = flow/flow.sdc
 export NUM_CORES ?= 8
 
+# The stock metrics reports take minutes a stage at this size. The hooks
+# write the timing that the runs need.
+export SKIP_REPORT_METRICS = 1
+
 # views
 SKY130_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 SRAM_NAME = sky130_sram_2kbyte_1rw1r_32x512_8
@@ -52,6 +56,7 @@ export TRF_ASPECT = 1.5
 export TRF_STRIP = 20
 export TRF_CHANNEL = 45
 export TRF_MACRO_HALO = 5
+export TRF_PORT_WINDOW = 60
 export TRF_MACRO_GRID = 6.9 0.8
 export CORE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "%.2f %.2f %.2f %.2f", $$1, $$2, $$1 + $$3, $$2 + $$4}')
 export DIE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $$3, 2 * $$2 + $$4}')
@@ -67,7 +72,7 @@ export TRF_MET4_STRAP = 1.6 54.28
 export TRF_CHIP_MET5 = 3.2 180 45 135
 
 # placement
-export PLACE_DENSITY = 0.50
+export PLACE_DENSITY = 0.62
 export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export SLEW_MARGIN = 20
@@ -78,7 +83,7 @@ export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-export PRE_CTS_TCL = flow/tie_padding.tcl
+export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
 

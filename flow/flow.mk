@@ -1,5 +1,6 @@
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_BUILD ?= build/flow
+NUM_CORES ?= 8
 FLOW_RTL_FILES ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 FLOW_RESULTS = $(FLOW_BUILD)/results/sky130hd/trf/base
 PLACED_ODB = $(FLOW_RESULTS)/3_place.odb
@@ -11,7 +12,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_VARS_synth = VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
     SYNTH_HIERARCHICAL SYNTH_ARGS ADDER_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS
 FLOW_VARS_floorplan = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
-    TRF_STRIP TRF_CHANNEL TRF_MACRO_HALO TRF_MACRO_GRID TRF_MET4_STRAP TRF_CHIP_MET5 \
+    TRF_STRIP TRF_CHANNEL TRF_MACRO_HALO TRF_PORT_WINDOW TRF_MACRO_GRID TRF_MET4_STRAP TRF_CHIP_MET5 \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_VARS_place = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_cts = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
@@ -21,13 +22,13 @@ FLOW_VARS_final = USE_FILL
 FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/scan_swap.tcl flow/pdn.tcl flow/pdn_met5.tcl
 FLOW_SCRIPTS_place = flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl
-FLOW_SCRIPTS_cts = flow/tie_padding.tcl flow/post_cts.tcl
+FLOW_SCRIPTS_cts = flow/tie_padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 FLOW_SCRIPTS_route = flow/pre_route.tcl flow/post_route.tcl
 
 FLOW_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: synth floorplan place cts route final outline flow-views check-floorplan check-floorplan-bad
+.PHONY: synth floorplan place cts route final outline flow-views check-floorplan check-floorplan-bad check-floorplan-final pictures
 synth: $(FLOW_RESULTS)/1_synth.odb
 outline: $(FLOW_BUILD)/outline.mk
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -102,6 +103,18 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/outline.mk
 check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/outline.mk
 	! $(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	    TRF_CHECK_ODB=$< TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json MAX_ROUTING_LAYER=met5
+
+# the same targets on the final layout, for make signoff
+check-floorplan-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/outline.mk
+	$(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
+	    TRF_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json
+
+# layout and congestion pictures of the final database
+pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
+	QT_QPA_PLATFORM=offscreen TRF_PICTURE_ODB=$(FLOW_RESULTS)/6_final.odb \
+	    TRF_PICTURE_DIR=$(FLOW_BUILD)/pictures NUM_CORES=$(NUM_CORES) \
+	    openroad -no_init -exit -log $(FLOW_BUILD)/pictures.log scripts/layout_pictures.tcl
+	test -s $(FLOW_BUILD)/pictures/layout.png && test -s $(FLOW_BUILD)/pictures/congestion.png
 
 # supply feed points for the static IR drop run
 .PHONY: feed-points stage-slack

@@ -29,15 +29,16 @@ lassign $::env(TRF_MACRO_GRID) grid_pitch grid_offset
 set macro_pitch [expr {ceil(($macro_height + $::env(TRF_CHANNEL)) / $grid_pitch) * $grid_pitch}]
 set channel [expr {$macro_pitch - $macro_height}]
 set stack_height [expr {2 * $macro_pitch + $macro_height}]
-set nominal_top [expr {$core_y0 + ($core_y1 - $core_y0 - $stack_height) / 2 + $macro_height}]
-set first_top [expr {round(($nominal_top - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
+
+# The stacks stand a strip below the core's top edge. The height left over
+# goes to the south strip, which carries the port buses and the port flops.
+set highest_top [expr {floor(($core_y1 - $::env(TRF_STRIP) - $grid_offset) / $grid_pitch) * $grid_pitch + $grid_offset}]
+set first_top [expr {$highest_top - 2 * $macro_pitch}]
 set macro_y {}
 foreach level {0 1 2} {
   lappend macro_y [expr {$first_top - $macro_height + $level * $macro_pitch}]
 }
-
-# channel mouths, centered between the macros of a stack
-set channel_y {}
-foreach level {0 1} {
-  lappend channel_y [expr {[lindex $macro_y $level] + $macro_height + $channel / 2}]
-}
+set stack_y0 [lindex $macro_y 0]
+set stack_y1 $highest_top
+set south_strip [expr {$stack_y0 - $core_y0}]
+set port_y [expr {$core_y0 + $south_strip / 2}]

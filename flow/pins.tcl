@@ -40,13 +40,13 @@ proc bus {name width} {
   return $bits
 }
 
-# candidate port, west edge at the lower west channel mouth
+# Both ports sit in the south strip, whose buses run below the stacks to
+# the center column, so the channels carry only the macro buses.
 set candidate [concat cand_ready cand_valid cand_last [bus cand_data 32]]
-place_pin_row $candidate west [lindex $channel_y 0] 2.72
+place_pin_row $candidate west $port_y 2.72
 
-# record output, east edge at the lower east channel mouth
 set link [concat link_ready link_valid link_last [bus link_data 64]]
-place_pin_row $link east [lindex $channel_y 0] 2.72
+place_pin_row $link east $port_y 1.36
 
 # Clock, reset and test pins sit on the south edge of the center column,
 # with the core clock in the middle and the link clock toward the east.

@@ -66,3 +66,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - 670,411
      - cts-1.rst
+   * - place-5
+     - 7161380 RTL, floorplan of this record
+     - placement with setup repair, trial global route
+     - -0.18
+     - -1.01
+     - not run
+     - 120 (before the tree)
+     - not run
+     - 760,583 placed
+     - place-5.rst

@@ -1,0 +1,36 @@
+# clock insertion delay and skew, one OpenROAD session per corner
+# Another stage is reported by setting CLOCK_REPORT_STAGE, or the three
+# paths. An empty CLOCK_REPORT_SPEF estimates parasitics from placement.
+CLOCK_REPORT_STAGE ?= 6_final
+CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).odb
+CLOCK_REPORT_SDC ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).sdc
+CLOCK_REPORT_SPEF ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).spef
+CLOCK_REPORT_DIR ?= build/clock_report
+CLOCK_REPORT_THREADS ?= 1
+
+CLOCK_REPORT_CORNERS = slow fast
+CLOCK_REPORT_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+CLOCK_REPORT_SRAM_LIB = $(FLOW_BUILD)/views/$(FLOW_SRAM).lib
+CLOCK_REPORT_LIBERTY_slow = $(CLOCK_REPORT_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CLOCK_REPORT_SRAM_LIB)
+CLOCK_REPORT_LIBERTY_fast = $(CLOCK_REPORT_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CLOCK_REPORT_SRAM_LIB)
+CLOCK_REPORT_RC = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
+CLOCK_REPORT_TARGETS = $(addprefix clock-report-,$(CLOCK_REPORT_CORNERS))
+
+.PHONY: clock-report $(CLOCK_REPORT_TARGETS)
+
+clock-report: $(CLOCK_REPORT_TARGETS)
+	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(corner).summary)
+	@echo "The specification sets no skew or insertion delay target, so these figures are reported only."
+
+$(CLOCK_REPORT_TARGETS): clock-report-%:
+	mkdir -p $(CLOCK_REPORT_DIR)
+	rm -f $(CLOCK_REPORT_DIR)/clock_$*.rpt $(CLOCK_REPORT_DIR)/clock_$*.summary
+	CLOCK_REPORT_CORNER=$* \
+	CLOCK_REPORT_LIBERTY='$(CLOCK_REPORT_LIBERTY_$*)' \
+	CLOCK_REPORT_ODB='$(CLOCK_REPORT_ODB)' \
+	CLOCK_REPORT_SDC='$(CLOCK_REPORT_SDC)' \
+	CLOCK_REPORT_SPEF='$(CLOCK_REPORT_SPEF)' \
+	CLOCK_REPORT_RC='$(CLOCK_REPORT_RC)' \
+	CLOCK_REPORT_DIR='$(CLOCK_REPORT_DIR)' \
+	openroad -no_init -threads $(CLOCK_REPORT_THREADS) -log $(CLOCK_REPORT_DIR)/clock_$*.log \
+	    -exit scripts/clock_report.tcl
