@@ -233,7 +233,7 @@ The candidate inputs arrive 8.1 ns after the clock, which leaves 4.4 ns inside t
 Floorplan
 ---------
 
-The macros take 1.707 mm2, six of 683.1 x 416.54 um. They form two stacks of three with channels of about 45 um, so a stack is 3 x 416.54 + 2 x 45 = 1,339.6 um tall. The stacks stand close to the west and east core edges and about 20 um below the top edge, with strips of about 20 um outside them for the macros' edge pins and the tied port-1 pins. The height left over forms the south strip below the stacks, which carries the candidate and link buses between their pins and the center column, so the channels carry only macro buses. The west stack (t0_bank0 in MX, hit_bank0 in R0, t0_bank1 in R0, from south to north) serves ingest. The east stack (rt_bank0 in MX, hit_bank1 in MY, rt_bank1 in R0) serves the engine, with the r(t) banks' port-0 buses and hit_bank1's read port facing the center. The center column holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The candidate and link pins sit in the south strip on the west and east edges, with the port flops in a 60 um window beside each pin row. Soft placement blockages keep global placement out of the channels, the west, east and top strips and the rest of the south strip below the stacks. Logic placed there in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge.
+The macros take 1.707 mm2, six of 683.1 x 416.54 um. They form two stacks of three with channels of about 45 um, so a stack is 3 x 416.54 + 2 x 45 = 1,339.6 um tall. The stacks stand close to the west and east core edges and about 20 um below the top edge, with strips of about 20 um outside them for the macros' edge pins and the tied port-1 pins. The height left over forms the south strip below the stacks, which carries the candidate and link buses between their pins and the center column, so the channels carry only macro buses. The west stack (t0_bank0 in MX, hit_bank0 in R0, t0_bank1 in R0, from south to north) serves ingest. The east stack (rt_bank0 in MX, hit_bank1 in MY, rt_bank1 in R0) serves the engine, with the r(t) banks' port-0 buses and hit_bank1's read port facing the center. The center column holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The candidate and link pins sit in the south strip on the west and east edges, and the port flops are placed beside them. Soft placement blockages keep global placement out of the channels and the west, east and top strips. Logic placed there in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge. The south strip joins the center column directly and is open to logic.
 
 The outline is a 1.5:1 rectangle sized for 44% utilization, where utilization is the synthesized standard-cell area, scan flops included, over the core area less the macro footprints. With A_cells the measured cell area, the core area is A_macro + A_cells / 0.44 and the core height is sqrt(core area / 1.5). The center column width is the core width less two stacks of 683.1 um and two strips. It must start at no more than 50% utilization, and the stacks must fit the core height.
 
@@ -253,7 +253,7 @@ west and east strips                        19.78 and 20.24 um
 top strip                                   22.98 um
 south strip                                 104.68 um
 center column                               795.3 um
-center column utilization, placed           63.7% (place-5)
+center column utilization, placed           63.7% (place-5 A)
 ==========================================  ==========================
 
 The macro pitch is 462.3 um instead of 461.5 um because each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The stacks fit the core height with 127 um to spare, which goes to the south strip. The center column starts above its 50% limit, because the refit engine's multipliers take more than half of the cell area and the outline is sized for 44% over the whole free core. The outline is fixed at RTL freeze from the final cell area.

@@ -56,7 +56,6 @@ export TRF_ASPECT = 1.5
 export TRF_STRIP = 20
 export TRF_CHANNEL = 45
 export TRF_MACRO_HALO = 5
-export TRF_PORT_WINDOW = 60
 export TRF_MACRO_GRID = 6.9 0.8
 export CORE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "%.2f %.2f %.2f %.2f", $$1, $$2, $$1 + $$3, $$2 + $$4}')
 export DIE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $$3, 2 * $$2 + $$4}')

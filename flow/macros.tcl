@@ -56,14 +56,11 @@ foreach x [list $west_x $east_x] {
   }
 }
 
-# Logic spread along the strips around a stack reaches the center column only
-# across the macros, which leave no routing on met1 to met4 (run cts-1). The
-# strips stay free for the macros' edge pins and the port buses, except for a
-# window beside each port's pins that holds its flops.
-set window $::env(TRF_PORT_WINDOW)
+# Logic spread along the strips beside and above a stack reaches the center
+# column only across the macros, which leave no routing on met1 to met4 (run
+# cts-1), so those strips stay free for the macros' edge pins. The south
+# strip below the stacks joins the center column directly and stays open.
 create_blockage -region [list $core_x0 $stack_y0 $west_x $core_y1] -soft
 create_blockage -region [list $west_x $stack_y1 $center_x0 $core_y1] -soft
-create_blockage -region [list [expr {$core_x0 + $window}] $core_y0 $center_x0 $stack_y0] -soft
 create_blockage -region [list [expr {$east_x + $macro_width}] $stack_y0 $core_x1 $core_y1] -soft
 create_blockage -region [list $center_x1 $stack_y1 [expr {$east_x + $macro_width}] $core_y1] -soft
-create_blockage -region [list $center_x1 $core_y0 [expr {$core_x1 - $window}] $stack_y0] -soft

@@ -67,7 +67,7 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 670,411
      - cts-1.rst
    * - place-5
-     - 7161380 RTL, floorplan of this record
+     - 7161380 RTL, variant A
      - placement with setup repair, trial global route
      - -0.18
      - -1.01
