@@ -89,6 +89,7 @@ export HOLD_SLACK_MARGIN = 0.15
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
 export USE_FILL = 1

@@ -16,7 +16,7 @@ FLOW_VARS_floorplan = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_VARS_place = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_cts = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
-FLOW_VARS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER USE_FILL
+FLOW_VARS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER USE_FILL GLOBAL_ROUTE_ARGS
 FLOW_VARS_final = USE_FILL
 
 FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
@@ -28,7 +28,7 @@ FLOW_SCRIPTS_route = flow/pre_route.tcl flow/post_route.tcl
 FLOW_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros
 
-.PHONY: synth floorplan place cts route final outline flow-views check-floorplan check-floorplan-bad check-floorplan-final pictures
+.PHONY: synth floorplan place cts route final outline flow-views check-floorplan check-floorplan-bad check-floorplan-final pictures handoff
 synth: $(FLOW_RESULTS)/1_synth.odb
 outline: $(FLOW_BUILD)/outline.mk
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
@@ -108,6 +108,25 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/outline.mk
 check-floorplan-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/outline.mk
 	$(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    TRF_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json
+
+# hand-off views for chip integration
+# Each timing view is written in a session that loads only its own corner,
+# because with both loaded the fast view takes the slow clock-to-output.
+HANDOFF_DIR = $(FLOW_BUILD)/handoff
+handoff: $(FLOW_RESULTS)/6_final.gds
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for corner in slow fast; do \
+	  $(FLOW_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
+	  cp $(FLOW_RESULTS)/trf_$$corner.lib $(HANDOFF_DIR)/trf_$$corner.lib || exit 1; \
+	done
+	cp $(FLOW_RESULTS)/trf.lef $(HANDOFF_DIR)/trf.lef
+	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/trf.gds
+	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/trf.v
+	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/trf.spef
+	cp constraints/func.sdc $(HANDOFF_DIR)/trf_func.sdc
+	cp constraints/shift.sdc $(HANDOFF_DIR)/trf_shift.sdc
+	ls -l $(HANDOFF_DIR)
 
 # layout and congestion pictures of the final database
 pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
