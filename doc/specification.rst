@@ -253,7 +253,7 @@ west and east strips                        19.78 and 20.24 um
 top strip                                   22.98 um
 south strip                                 104.68 um
 center column                               795.3 um
-center column utilization, placed           63.7% (place-5 A)
+center column utilization, placed           58.5% (place-5 B)
 ==========================================  ==========================
 
 The macro pitch is 462.3 um instead of 461.5 um because each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The stacks fit the core height with 127 um to spare, which goes to the south strip. The center column starts above its 50% limit, because the refit engine's multipliers take more than half of the cell area and the outline is sized for 44% over the whole free core. The outline is fixed at RTL freeze from the final cell area.

@@ -92,4 +92,5 @@ export MAX_ROUTING_LAYER = met4
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export USE_FILL = 1

@@ -36,8 +36,8 @@ Figure                             place-3       place-5 A     place-5 B
 repair's last WNS at ss (ns)       -0.05         -0.10         -0.18
 WNS at ss, saved database (ns)     -0.21         -0.18         not measured
 TNS at ss, saved database (ns)     -5.25         -1.01         not measured
-placed cell area, taps aside       not measured  760,583 um2   not measured
-center column utilization          57.0%         63.7%         not measured
+placed cell area, taps aside       not measured  760,583 um2   760,818 um2
+center column utilization          57.0%         63.7%         58.5%
 trial global route overflow        not run       120           4
 =================================  ============  ============  ============
 
