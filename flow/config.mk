@@ -43,9 +43,10 @@ export ABC_AREA = 1
 export ABC_CLOCK_PERIOD_IN_PS = 12125
 
 # floorplan, sizes in um
-# TRF_CORE_SIZE is the core's width and height. It is measured from the
-# synthesized cell area by flow/outline.tcl until it is fixed here.
-TRF_CORE_SIZE ?=
+# TRF_CORE_SIZE is the core's width and height, fixed at RTL freeze from
+# the cell area that flow/outline.tcl measured. Left empty, it is measured
+# again from the synthesized netlist.
+TRF_CORE_SIZE ?= 2201.56 1468.80
 ifeq ($(strip $(TRF_CORE_SIZE)),)
 -include $(WORK_HOME)/outline.mk
 endif
