@@ -78,11 +78,11 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - place-5.rst
    * - route-1
      - c7c2ef8 to 341e76f, place-5 variant B
-     - clock tree, global route, antenna repair stopped
+     - detailed route, then antenna repair (running)
      - -1.19 (global route)
      - -192.6
      - +0.016
      - 0
-     - not run
+     - 0 in the router
      - 760,818 placed
      - route-1.rst

@@ -23,6 +23,7 @@ Layout figures come from the clean build of `make signoff` on commits c7c2ef8 to
 | setup at ss, 1.60 V, 100 C, OCV | 0 | -0.20 ns after the tree, -1.19 ns with global-route parasitics | route-1, flow's estimates |
 | hold at ff | 0 | +0.147 ns after the tree, +0.016 ns at global route | route-1, flow's estimates |
 | global route overflow | 0 | 0 | route-1 |
+| detailed routing violations | 0 | 0 after 29 iterations (90 minutes) | route-1, the router's own count |
 | static IR drop | 3% per rail | not run | |
 | DRC, LVS, antennas | clean | not run | |
 
@@ -44,11 +45,11 @@ The RTL is frozen as of this commit. From here on, an RTL change needs a reason 
 Closed:
 - The specification, interface, integration notes and review table (doc/), with a bit-exact reference model (model/) and its numerical checks of covariance positivity, fit bias and pass agreement.
 - The full RTL at its full size, and a self-checking testbench of nine runs that matches every record against the model. Coverage is part of CI.
-- Constraints for the func and shift modes, the flow with the designed floorplan, scan flops swapped in and six chains stitched, the floorplan check, and global routing without overflow after the tree (runs/route-1.rst).
+- Constraints for the func and shift modes, the flow with the designed floorplan, scan flops swapped in and six chains stitched, the floorplan check, and global routing without overflow after the tree and detailed routing without violations (runs/route-1.rst).
 - The project's own checks on the final layout, run by `make signoff`: scan shift through every chain of the final netlist (with a broken-chain run that must fail), a four-state reset simulation in Icarus, the floorplan and scan-target check, and the clock skew and insertion report at each corner.
 
 Open:
-- Detailed routing, GDS and the full sign-off run. The clean build of `make signoff` was started on this commit's flow and had not finished when these figures were taken.
+- GDS and the full sign-off run. The clean build of `make signoff` routed without violations and was in the antenna repair after detailed routing when these figures were taken, so fill, extraction, the GDS, the sign-off command's run and the project's own checks on the final layout have not run yet. The layout and congestion pictures come with that run.
 - Setup after global routing is 1.19 ns short with the flow's global-route parasitics. Extraction and sign-off will give the real figure.
 - The cell count is far above the planned 38,000 (see below), and the center column between the SRAM stacks starts at 58.5% instead of at most 50%.
 - Seven mutants survive the testbench (runs/mutants.rst), within the bars.
