@@ -65,3 +65,7 @@ load_ff = 20.0
 figure = "tracks_per_us"
 value = "80.0 / bench_cycles_per_track"
 min = 1.1
+
+[[goal]]
+figure = "die_area_um2"
+max = 3312000
