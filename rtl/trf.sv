@@ -202,7 +202,9 @@ module trf (
     .ingest_idle(ingest_idle)
   );
 
-  trf_sram t0_bank0 (
+  trf_sram #(
+    .READ_PORT(1'b0)
+  ) t0_bank0 (
     .clk(clk),
     .sram_enable(sram_enable),
     .p0_enable(t0_enable[0]),
@@ -215,7 +217,9 @@ module trf (
     .p1_rdata()
   );
 
-  trf_sram t0_bank1 (
+  trf_sram #(
+    .READ_PORT(1'b0)
+  ) t0_bank1 (
     .clk(clk),
     .sram_enable(sram_enable),
     .p0_enable(t0_enable[1]),
@@ -509,7 +513,9 @@ module trf (
     .rt_p0_rdata1(rt_p0_rdata1)
   );
 
-  trf_sram rt_bank0 (
+  trf_sram #(
+    .READ_PORT(1'b0)
+  ) rt_bank0 (
     .clk(clk),
     .sram_enable(sram_enable),
     .p0_enable(rt_p0_enable[0]),
@@ -522,7 +528,9 @@ module trf (
     .p1_rdata()
   );
 
-  trf_sram rt_bank1 (
+  trf_sram #(
+    .READ_PORT(1'b0)
+  ) rt_bank1 (
     .clk(clk),
     .sram_enable(sram_enable),
     .p0_enable(rt_p0_enable[1]),
