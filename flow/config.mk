@@ -55,9 +55,14 @@ export TRF_CORE_ORIGIN = 10.12 10.88
 export TRF_UTILIZATION = 44
 export TRF_ASPECT = 1.5
 export TRF_STRIP = 20
-export TRF_CHANNEL = 45
+export TRF_CHANNEL = 52
 export TRF_MACRO_HALO = 5
 export TRF_MACRO_GRID = 6.9 0.8
+
+# ECO room: group, offset from the column's center (x) and from the stack's
+# middle or, for the formatter, the core's bottom edge (y), width and height
+export TRF_ECO_ROOM = engine 35 -106 120 120 config -146 -119 100 100 formatter 302 56 100 60
+export TRF_ECO_ROOM_DENSITY = 45
 export CORE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "%.2f %.2f %.2f %.2f", $$1, $$2, $$1 + $$3, $$2 + $$4}')
 export DIE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $$3, 2 * $$2 + $$4}')
 export FOOTPRINT_TCL = flow/pins.tcl
@@ -73,7 +78,7 @@ export TRF_CHIP_MET5 = 3.2 180 45 135
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 export GPL_TIMING_DRIVEN = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -96,6 +101,12 @@ export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export USE_FILL = 1
+
+# GDS
+# The platform assigns its own layer map after this file is read, and that
+# map drops the density fill, so the run-time copy takes its place.
+override export KLAYOUT_TECH_FILE = $(WORK_HOME)/views/sky130hd.lyt
+override export FILL_CONFIG = $(WORK_HOME)/views/fill.json
 
 # final report
 # The platform's drop analysis looks for supplies named VDD and VSS. Static

@@ -13,12 +13,12 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=
 FLOW_VARS_synth = VERILOG_FILES SDC_FILE LIB_FILES DONT_USE_CELLS SYNTH_HDL_FRONTEND \
     SYNTH_HIERARCHICAL SYNTH_ARGS ADDER_MAP_FILE ABC_AREA ABC_CLOCK_PERIOD_IN_PS
 FLOW_VARS_floorplan = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
-    TRF_STRIP TRF_CHANNEL TRF_MACRO_HALO TRF_MACRO_GRID TRF_MET4_STRAP TRF_CHIP_MET5 \
+    TRF_STRIP TRF_CHANNEL TRF_MACRO_HALO TRF_MACRO_GRID TRF_ECO_ROOM TRF_ECO_ROOM_DENSITY TRF_MET4_STRAP TRF_CHIP_MET5 \
     MIN_ROUTING_LAYER MAX_ROUTING_LAYER
 FLOW_VARS_place = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_cts = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN
 FLOW_VARS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER USE_FILL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT
-FLOW_VARS_final = USE_FILL PWR_NETS_VOLTAGES GND_NETS_VOLTAGES
+FLOW_VARS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES KLAYOUT_TECH_FILE
 FLOW_VARS_eco = TRF_ECO_SETUP_MARGIN TRF_ECO_HOLD_MARGIN
 
 FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
@@ -39,7 +39,8 @@ cts: $(FLOW_RESULTS)/4_cts.odb
 route: $(FLOW_RESULTS)/5_route.odb
 final: $(FLOW_RESULTS)/6_final.gds
 eco: $(FLOW_ECO)/6_final.gds
-flow-views: $(FLOW_BUILD)/views/$(FLOW_SRAM).lef $(FLOW_BUILD)/views/$(FLOW_SRAM).lib
+flow-views: $(FLOW_BUILD)/views/$(FLOW_SRAM).lef $(FLOW_BUILD)/views/$(FLOW_SRAM).lib $(FLOW_BUILD)/views/sky130hd.lyt \
+    $(FLOW_BUILD)/views/fill.json
 
 # SRAM run-time views
 # The kit's Liberty limits the address and mask slew to 0.04 ns, which no
@@ -53,6 +54,19 @@ $(FLOW_BUILD)/views/$(FLOW_SRAM).lib: $(FLOW_SRAM_KIT)/lib/$(FLOW_SRAM)_TT_1p8V_
 $(FLOW_BUILD)/views/$(FLOW_SRAM).lef: $(FLOW_SRAM_KIT)/lef/$(FLOW_SRAM).lef
 	mkdir -p $(@D)
 	sed '/DIRECTION INPUT ;/a\      ANTENNAGATEAREA 0.06 ;' $< > $@
+
+# The density fill lands in the DEF as FILLS on each metal, which the
+# platform's layer map does not name, so the GDS merge dropped it. The copy
+# maps it to the kit's fill datatype.
+$(FLOW_BUILD)/views/sky130hd.lyt: $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+	mkdir -p $(@D)
+	sed "s|<layer-map>layer_map('areaid.analog|<layer-map>layer_map('met1.FILL : 36/28';'met2.FILL : 41/28';'met3.FILL : 34/28';'met4.FILL : 51/28';'met5.FILL : 59/28';'areaid.analog|" $< > $@
+	grep -q "met4.FILL : 51/28" $@
+
+# The chip's met5 grid runs over the block, so density fill stops at met4.
+$(FLOW_BUILD)/views/fill.json: $(FLOW_HOME)/platforms/sky130hd/fill.json
+	mkdir -p $(@D)
+	python3 -c 'import json, sys; rules = json.load(open(sys.argv[1])); del rules["layers"]["met5"]; json.dump(rules, open(sys.argv[2], "w"), indent=2)' $< $@
 
 $(FLOW_BUILD)/stamps/%.vars: FORCE
 	@mkdir -p $(@D)

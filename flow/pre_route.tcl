@@ -1,10 +1,10 @@
 # Lower layers keep more spare capacity for pin access, so detailed routing
 # converges, while met3 and met4 carry the long macro buses through the
-# channels. With 0.45 and 0.35 on met1 and met2, 106 of the 181 overflows
-# after 30 iterations were horizontal on met3 (place-5 B), so met1 and met2
-# give up a little of their reserve.
-set_global_routing_layer_adjustment met1 0.35
-set_global_routing_layer_adjustment met2 0.30
+# channels. Cutting met1 and met2 to 0.35 and 0.30 let route-1 converge at
+# global route and cost detailed routing its margin (signoff-1), so the
+# reserves stay and the floorplan makes the room.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
 set_global_routing_layer_adjustment met3 0.10
 set_global_routing_layer_adjustment met4 0.10
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)

@@ -58,7 +58,7 @@ set channel_range {44.0 48.0}
 set halo 5.0
 set macro_grid {6.9 0.8}
 set top_signal_layer met4
-set orientations {t0_bank0 MX hit_bank0 R0 t0_bank1 R0 rt_bank0 MX hit_bank1 MY rt_bank1 R0}
+set orientations {t0_bank0 R180 hit_bank0 R0 t0_bank1 MY rt_bank0 MX hit_bank1 MY rt_bank1 R0}
 set chain_count 6
 set chain_balance 2.0
 
