@@ -8,19 +8,33 @@ CLOCK_REPORT_SPEF ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).spef
 CLOCK_REPORT_DIR ?= build/clock_report
 CLOCK_REPORT_THREADS ?= 1
 
-CLOCK_REPORT_CORNERS = slow fast
+CLOCK_REPORT_CORNERS = slow typical fast
 CLOCK_REPORT_CELL_LIB = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 CLOCK_REPORT_SRAM_LIB = $(FLOW_BUILD)/views/$(FLOW_SRAM).lib
 CLOCK_REPORT_LIBERTY_slow = $(CLOCK_REPORT_CELL_LIB)/sky130_fd_sc_hd__ss_100C_1v60.lib $(CLOCK_REPORT_SRAM_LIB)
+CLOCK_REPORT_LIBERTY_typical = $(CLOCK_REPORT_CELL_LIB)/sky130_fd_sc_hd__tt_025C_1v80.lib $(CLOCK_REPORT_SRAM_LIB)
 CLOCK_REPORT_LIBERTY_fast = $(CLOCK_REPORT_CELL_LIB)/sky130_fd_sc_hd__ff_n40C_1v95.lib $(CLOCK_REPORT_SRAM_LIB)
 CLOCK_REPORT_RC = $(FLOW_HOME)/platforms/sky130hd/setRC.tcl
 CLOCK_REPORT_TARGETS = $(addprefix clock-report-,$(CLOCK_REPORT_CORNERS))
 
+# targets of the specification's clock section
+CLOCK_REPORT_SKEW_LIMIT = 0.5
+CLOCK_REPORT_SKEW_CORNER = slow
+CLOCK_REPORT_SKEW_CLOCKS = clk
+CLOCK_REPORT_SLEW_LIMIT = 0.150
+CLOCK_REPORT_SLEW_CORNER = typical
+CLOCK_REPORT_DISTANCE_LIMIT = 100
+
 .PHONY: clock-report $(CLOCK_REPORT_TARGETS)
 
-clock-report: $(CLOCK_REPORT_TARGETS)
-	@awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(corner).summary)
-	@echo "The specification sets no skew or insertion delay target, so these figures are reported only."
+# Every corner runs, and a miss at any of them fails the target.
+clock-report:
+	status=0; \
+	for corner in $(CLOCK_REPORT_CORNERS); do \
+	  $(MAKE) --no-print-directory clock-report-$$corner || status=1; \
+	done; \
+	awk 'FNR > 1 || NR == 1' $(foreach corner,$(CLOCK_REPORT_CORNERS),$(CLOCK_REPORT_DIR)/clock_$(corner).summary) || status=1; \
+	exit $$status
 
 $(CLOCK_REPORT_TARGETS): clock-report-%:
 	mkdir -p $(CLOCK_REPORT_DIR)
@@ -32,5 +46,9 @@ $(CLOCK_REPORT_TARGETS): clock-report-%:
 	CLOCK_REPORT_SPEF='$(CLOCK_REPORT_SPEF)' \
 	CLOCK_REPORT_RC='$(CLOCK_REPORT_RC)' \
 	CLOCK_REPORT_DIR='$(CLOCK_REPORT_DIR)' \
+	CLOCK_REPORT_SKEW_LIMIT=$(CLOCK_REPORT_SKEW_LIMIT) CLOCK_REPORT_SKEW_CORNER=$(CLOCK_REPORT_SKEW_CORNER) \
+	CLOCK_REPORT_SKEW_CLOCKS='$(CLOCK_REPORT_SKEW_CLOCKS)' \
+	CLOCK_REPORT_SLEW_LIMIT=$(CLOCK_REPORT_SLEW_LIMIT) CLOCK_REPORT_SLEW_CORNER=$(CLOCK_REPORT_SLEW_CORNER) \
+	CLOCK_REPORT_DISTANCE_LIMIT=$(CLOCK_REPORT_DISTANCE_LIMIT) \
 	openroad -no_init -threads $(CLOCK_REPORT_THREADS) -log $(CLOCK_REPORT_DIR)/clock_$*.log \
 	    -exit scripts/clock_report.tcl

@@ -35,6 +35,19 @@ foreach file [concat $liberty_files [list $odb_file $sdc_file $parasitics_file]]
   }
 }
 
+# targets
+set skew_limit [setting CLOCK_REPORT_SKEW_LIMIT]
+set skew_corner [setting CLOCK_REPORT_SKEW_CORNER]
+set skew_clocks [setting CLOCK_REPORT_SKEW_CLOCKS]
+set slew_limit [setting CLOCK_REPORT_SLEW_LIMIT]
+set slew_corner [setting CLOCK_REPORT_SLEW_CORNER]
+set distance_limit [setting CLOCK_REPORT_DISTANCE_LIMIT]
+foreach limit [list $skew_limit $slew_limit $distance_limit] {
+  if {![string is double -strict $limit]} {
+    fail "a target is missing or not a number: skew '$skew_limit', slew '$slew_limit', distance '$distance_limit'"
+  }
+}
+
 # design and constraints
 set start [clock seconds]
 foreach file $liberty_files {
@@ -161,7 +174,12 @@ foreach clock $clocks {
   set registers {}
   set macros {}
   set no_arrival 0
+  set slews {}
   foreach pin [all_registers -clock $clock -clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {[string is double -strict $slew]} {
+      dict set slews [get_full_name $pin] $slew
+    }
     set arrival [get_property $pin arrival_max_rise]
     if {![string is double -strict $arrival]} {
       incr no_arrival
@@ -177,6 +195,7 @@ foreach clock $clocks {
   dict set register_arrivals $clock_name $registers
   dict set macro_arrivals $clock_name $macros
   dict set missing_arrivals $clock_name $no_arrival
+  dict set pin_slews $clock_name $slews
   if {[dict size $registers] == 0} {
     lappend register_failures "$clock_name reaches no register"
   }
@@ -218,11 +237,15 @@ puts $report "liberty      [join $liberty_files "\n             "]"
 puts $report ""
 puts $report "Arrivals are the late arrival of the rising clock edge at each pin in ns,"
 puts $report "with the derates of the constraints. Skew is the maximum less the minimum."
-puts $report "The specification sets no skew or insertion delay target, so the figures"
-puts $report "are reported only. The run fails on a missing input, a clock that reaches"
-puts $report "no register, or a clock net without parasitics."
+puts $report "Slews are the larger of rise and fall at the pin, in ns. The run fails on"
+puts $report "a missing input, a clock that reaches no register, a clock net without"
+puts $report "parasitics, or a missed target:"
+puts $report "  skew of [join $skew_clocks {, }] over registers and SRAM clock pins at the $skew_corner corner, at most $skew_limit ns"
+puts $report "  slew at every register and SRAM clock pin at the $slew_corner corner, at most $slew_limit ns"
+puts $report "  distance from each SRAM clock pin to the driver of its net, at most $distance_limit um"
 
 set summary_rows {}
+set target_failures {}
 foreach clock $clocks {
   set clock_name [get_name $clock]
   set registers [dict get $register_arrivals $clock_name]
@@ -337,6 +360,77 @@ foreach clock $clocks {
     puts $report [string trimright $line]
   }
 
+  # clock pin slew
+  set slews [dict get $pin_slews $clock_name]
+  set worst_slew ""
+  set worst_slew_pin -
+  set slew_over 0
+  dict for {pin_name slew} $slews {
+    if {$worst_slew eq "" || $slew > $worst_slew} {
+      set worst_slew $slew
+      set worst_slew_pin $pin_name
+    }
+    if {$slew > $slew_limit} {
+      incr slew_over
+    }
+  }
+  puts $report ""
+  if {$worst_slew eq ""} {
+    puts $report "  clock pin slew: no pin has a slew"
+    lappend target_failures "$clock_name has no clock pin slew at the $corner corner"
+  } else {
+    puts $report [format "  clock pin slew: worst %.3f ns at %s, %d of %d pins above %s ns" \
+      $worst_slew $worst_slew_pin $slew_over [dict size $slews] $slew_limit]
+    if {$corner eq $slew_corner && $slew_over > 0} {
+      lappend target_failures [format "%s clock pin slew %.3f ns at %s, %d pins above %s ns" \
+        $clock_name $worst_slew $worst_slew_pin $slew_over $slew_limit]
+    }
+  }
+
+  # SRAM clock pins against their drivers
+  if {[dict size $macros] > 0} {
+    puts $report ""
+    puts $report [format "  %-28s %-44s %9s" "SRAM clock pin" driver "distance"]
+  }
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  foreach pin_name [lsort -dictionary [dict keys $macros]] {
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL"} {
+      lappend target_failures "$pin_name is not in the database"
+      continue
+    }
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver $other
+      }
+    }
+    if {$driver eq ""} {
+      puts $report [format "  %-28s %-44s %9s" $pin_name "driven by a port" -]
+      lappend target_failures "$pin_name is driven by a port, not by the tree"
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set driver_box [$driver getBBox]
+    set distance [expr {(abs(([$pin_box xMin] + [$pin_box xMax]) - ([$driver_box xMin] + [$driver_box xMax])) \
+      + abs(([$pin_box yMin] + [$pin_box yMax]) - ([$driver_box yMin] + [$driver_box yMax]))) / 2.0 / $dbu}]
+    set driver_name "[[$driver getInst] getName]/[[$driver getMTerm] getName]"
+    puts $report [format "  %-28s %-44s %6.1f um" $pin_name $driver_name $distance]
+    if {$distance > $distance_limit} {
+      lappend target_failures [format "%s is %.1f um from its driver %s" $pin_name $distance $driver_name]
+    }
+  }
+
+  # skew target
+  if {$corner eq $skew_corner && $clock_name in $skew_clocks && [llength $all_values] > 0} {
+    set skew [lindex [statistics $all_values] 4]
+    if {$skew > $skew_limit} {
+      lappend target_failures [format "%s skew %.3f ns over registers and SRAM clock pins, above %s ns" \
+        $clock_name $skew $skew_limit]
+    }
+  }
+
   # summary row
   set row [format "%-7s %-9s %-10s" $corner $clock_name $parasitics_short]
   if {[llength $register_values] == 0} {
@@ -362,25 +456,30 @@ foreach clock $clocks {
   } else {
     append row [format " %+19.3f" $worst_difference]
   }
+  if {$worst_slew eq ""} {
+    append row [format " %15s" -]
+  } else {
+    append row [format " %15.3f" $worst_slew]
+  }
   lappend summary_rows $row
 }
 
-set failures [concat $register_failures $annotation_failures]
+set failures [concat $register_failures $annotation_failures $target_failures]
 puts $report ""
 foreach failure $failures {
   puts $report "FAIL $failure"
 }
 if {[llength $failures] == 0} {
-  puts $report "PASS, every clock reaches registers and every clock net has parasitics"
+  puts $report "PASS, every clock reaches registers, every clock net has parasitics and the targets are met"
 }
 puts $report "runtime [expr {[clock seconds] - $start}] s"
 close $report
 
 # summary table
 set summary [open [file join $report_dir clock_$corner.summary] w]
-puts $summary [format "%-7s %-9s %-10s %9s  %-23s %6s %9s  %-23s %15s %15s %19s" corner clock parasitics \
+puts $summary [format "%-7s %-9s %-10s %9s  %-23s %6s %9s  %-23s %15s %15s %19s %15s" corner clock parasitics \
   registers "insertion min/mean/max" skew "SRAM pins" "insertion min/mean/max" "skew with SRAMs" \
-  "worst gate skew" "worst SRAM-register"]
+  "worst gate skew" "worst SRAM-register" "worst pin slew"]
 puts $summary [join $summary_rows "\n"]
 close $summary
 puts "report written to $report_file"
