@@ -179,7 +179,7 @@ pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
 	test -s $(FLOW_BUILD)/pictures/layout.png && test -s $(FLOW_BUILD)/pictures/congestion.png
 
 # diagnostics
-.PHONY: feed-points stage-slack route-detours
+.PHONY: feed-points stage-slack route-detours stage-area
 
 # nets whose global route runs far beyond their pins' span
 DETOUR_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
@@ -187,6 +187,13 @@ route-detours: scripts/route_detours.tcl
 	TRF_DETOUR_ODB=$(DETOUR_ODB) TRF_DETOUR_UM=200 TRF_DETOUR_REPORT=$(FLOW_BUILD)/route_detours.txt \
 	    openroad -no_init -exit -log $(FLOW_BUILD)/route_detours.log scripts/route_detours.tcl
 	head -11 $(FLOW_BUILD)/route_detours.txt
+
+# standard-cell area after each saved stage
+AREA_STAGES ?= 1_synth 2_floorplan 3_3_place_gp 3_5_place_dp 3_place 4_cts 5_1_grt 5_route 6_final
+stage-area: scripts/stage_area.tcl
+	TRF_AREA_STAGES="$(foreach stage,$(AREA_STAGES),$(FLOW_RESULTS)/$(stage).odb)" \
+	TRF_AREA_REPORT=$(FLOW_BUILD)/stage_area.txt \
+	    openroad -no_init -exit -log $(FLOW_BUILD)/stage_area.log scripts/stage_area.tcl
 
 stage-slack: $(FLOW_RESULTS)/3_place.odb scripts/stage_slack.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=scripts/stage_slack.tcl RUN_LOG_NAME_STEM=stage_slack
