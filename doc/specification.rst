@@ -52,7 +52,7 @@ Refit engine
 
 The engine retires one Kalman update per cycle from a fixed wheel of ten issue slots. Slot k issues in the cycles whose number is k modulo 10. A track owns one slot and issues exactly once every 10 cycles, and an empty slot issues a bubble, so a track never meets its own unfinished update, however few tracks are active. A track's state is read at E0. E8 forms the new state and E9 registers it, so the context write lands at the end of E9, in the cycle before the track's next issue reads it. No stage is left spare.
 
-The scheduler holds ``N_CONTEXTS`` track contexts (12). Ten can own a slot at once. The other two are staging contexts, holding a loaded track waiting for a slot or a finished track waiting for the formatter. When a track issues its last update, its slot issues the next loaded track at the slot's next turn, so a handover loses no wheel turn. A context holds x, slope, z, C00, C01, C11, the chi-square, the floor flag, the pass, the hit position and direction, the hit slot and hit count, and the record's sequence number, event time and error bits. Its registers sit behind three clock gates, one each for the state, the control fields and the record fields.
+The scheduler holds ``N_CONTEXTS`` track contexts (11). Ten can own a slot at once. With every slot busy, the remaining context is a staging context, holding a loaded track waiting for a slot or a finished track waiting for the formatter. When a track issues its last update, its slot issues the next loaded track at the slot's next turn, so a handover loses no wheel turn. Eleven is the smallest count that does this. With ten, a finished track frees its context only after its write-back at E9, which is later than its slot's next turn, so every handover loses a turn and the workload takes 73 cycles per track instead of 72 (1.096 tracks per us). A context holds x, slope, z, C00, C01, C11, the chi-square, the floor flag, the pass, the hit position and direction, the hit slot and hit count, and the record's sequence number, event time and error bits. Its registers sit behind three clock gates, one each for the state, the control fields and the record fields.
 
 Passes alternate in direction. Pass 1 runs forward through the kept hits, pass 2 backward, pass 3 forward and pass 4 backward. Each pass starts from the previous pass's state. Its first update takes the seed covariance (C00 = seed_c00, C01 = 0, C11 = seed_c11) and clears the chi-square. The record holds the chi-square of the last pass and the state extrapolated to the reference plane, so it does not depend on where the last pass ended.
 
@@ -191,22 +191,22 @@ rt_bank0        r(t) entries of even angle bins, {angle[3:1], time}    engine, t
 rt_bank1        r(t) entries of odd angle bins                         engine, table write   tied
 ==============  =====================================================  ====================  ====================
 
-The macros register their inputs on the rising edge and give read data after the falling edge, so read data are captured at the next rising edge. Successive candidates take slots in alternate banks. A hit slot is written only before it becomes visible and read only after, and the t0 and r(t) tables are written only while the block is drained, so no read meets a write on one address. Every chip select is forced inactive in scan mode and, through the reset synchronizer's first stage, one cycle before a core reset clears the flops that drive the macros.
+The macros register their inputs on the rising edge and give read data after the falling edge, so read data are captured at the next rising edge. Successive candidates take slots in alternate banks. A hit slot is written only before it becomes visible and read only after, and the t0 and r(t) tables are written only while the block is drained, so no read meets a write on one address. Every chip select is forced inactive in scan mode and, through the core reset synchronizer's second stage, one cycle before a core reset clears the flops that drive the macros.
 
 Clocks, resets and modes
 ------------------------
 
-============  ======  =========  ===========================================
-Clock         Port    Period     Domain
-============  ======  =========  ===========================================
-clk           clk     12.5 ns    everything but the link side
-link_clk      link_clk  16.0 ns  trf_link_port and the FIFO read side
-shift         both    40 ns      every scan flop, in shift mode
-============  ======  =========  ===========================================
+============  ========  =========  ===========================================
+Clock         Port      Period     Domain
+============  ========  =========  ===========================================
+clk           clk       12.5 ns    everything but the link side
+link_clk      link_clk  16.0 ns    trf_link_port and the FIFO read side
+shift         both      40 ns      every scan flop, in shift mode
+============  ========  =========  ===========================================
 
 The only crossings are the record FIFO and the reset synchronizers. The FIFO's write pointer crosses in Gray code through two-flop synchronizers, and the storage is written in clk and read in link_clk under the synchronized pointer. The read pointer crosses back the same way. The flush request and acknowledgement are single bits through two-flop synchronizers.
 
-Each reset is synchronized in its own domain by three plain flops, for assertion and release alike. A reset that asserts between clock edges therefore never clears a flop next to an SRAM input inside the macro's setup window. The first two flops form the synchronizer. The second flop's output deselects every SRAM, and the third flop's output clears the logic one cycle later. The reset must last 4 cycles of its clock, so that the internal reset lasts at least as long and every pipeline flop sees it at an edge. The FIFO flush handshake then runs after the reset without holding it longer.
+Each reset is synchronized in its own domain by three plain flops, for assertion and release alike. A reset that asserts between clock edges therefore never clears a flop next to an SRAM input inside the macro's setup window. The first two flops form the synchronizer, and the third flop's output clears the logic. In the core domain the second flop's output deselects every SRAM one cycle earlier. The reset must last 4 cycles of its clock, so that the internal reset lasts at least as long and every pipeline flop sees it at an edge. The FIFO flush handshake then runs after the reset without holding it longer.
 
 Flush handshake:
 
@@ -229,6 +229,32 @@ Ports and budgets
 -----------------
 
 The candidate inputs arrive 8.1 ns after the clock, which leaves 4.4 ns inside the block less setup, so they go straight into flops beside their pins in the south strip. cand_ready leaves from a flop there, because the pattern finder gates its SRAM reads with it 8.1 ns later. The link port's outputs leave from flops beside their pins with 6.4 ns of output delay on a 16 ns period. Port budgets count from the mean clock arrival at the port registers.
+
+Size
+----
+
+The requirements estimate about 38,000 cells. The planned size is corrected to 76,000 cells, the figure of the sign-off limits, and sign-off holds the synthesized cell count to at most 1.5 times it (114,000 cells). The estimate did not hold because of the refit engine, which alone takes 65,610 cells. The engine forms 21 products and two squares in every update. The number formats make ten of the products and both squares at least 16 bits wide on each operand, and the three products of E8 multiply the 24-bit gain K1 by V', C01' and the residual.
+
+The synthesized netlist of run signoff-1 (the flow's 1_2_yosys.v, N_CONTEXTS = 11) has 97,187 cells, 1.28 times the planned size. The table counts its standard cells by top-level instance, with every flop taken at the area of its scan twin, as the outline is sized.
+
+==============================  ========  ===========
+Instance                        Cells     Area (um2)
+==============================  ========  ===========
+engine                          65,610    371,187
+scheduler                       14,730    126,667
+ingest                          8,307     50,103
+config_registers                2,417     58,300
+hit_store                       1,666     18,848
+formatter                       1,319     9,573
+record_fifo                     1,276     17,955
+input_port                      948       9,387
+link_port                       708       5,824
+rt_table                        151       2,203
+six trf_sram wrappers           24        90
+two trf_reset_sync              18        203
+trf (top level)                 13        71
+total                           97,187    670,411
+==============================  ========  ===========
 
 Floorplan
 ---------
