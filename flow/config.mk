@@ -83,7 +83,7 @@ export GPL_TIMING_DRIVEN = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = flow/scan_stitch.tcl
-export PRE_DETAIL_PLACE_TCL = flow/tie_padding.tcl
+export PRE_DETAIL_PLACE_TCL = flow/detail_place.tcl
 export POST_DETAIL_PLACE_TCL = flow/place_report.tcl
 export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/place_repair.tcl
 

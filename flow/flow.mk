@@ -23,7 +23,7 @@ FLOW_VARS_eco = TRF_ECO_SETUP_MARGIN TRF_ECO_HOLD_MARGIN
 
 FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/scan_swap.tcl flow/pdn.tcl flow/pdn_met5.tcl
-FLOW_SCRIPTS_place = flow/scan_stitch.tcl flow/tie_padding.tcl flow/place_report.tcl flow/place_repair.tcl
+FLOW_SCRIPTS_place = flow/scan_stitch.tcl flow/tie_padding.tcl flow/detail_place.tcl flow/place_report.tcl flow/place_repair.tcl
 FLOW_SCRIPTS_cts = flow/tie_padding.tcl flow/pre_cts.tcl flow/post_cts.tcl
 FLOW_SCRIPTS_route = flow/pre_route.tcl flow/post_route.tcl
 
@@ -153,24 +153,7 @@ check-floorplan-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/outline.mk
 	$(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
 	    TRF_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json
 
-# hand-off views for chip integration
-# Each timing view is written in a session that loads only its own corner,
-# because with both loaded the fast view takes the slow clock-to-output.
-HANDOFF_DIR = $(FLOW_BUILD)/handoff
-handoff: $(FLOW_RESULTS)/6_final.gds
-	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	for corner in slow fast; do \
-	  $(FLOW_ORFS) do-generate_abstract CORNERS=$$corner || exit 1; \
-	  cp $(FLOW_RESULTS)/trf_$$corner.lib $(HANDOFF_DIR)/trf_$$corner.lib || exit 1; \
-	done
-	cp $(FLOW_RESULTS)/trf.lef $(HANDOFF_DIR)/trf.lef
-	cp $(FLOW_RESULTS)/6_final.gds $(HANDOFF_DIR)/trf.gds
-	cp $(FLOW_RESULTS)/6_final.v $(HANDOFF_DIR)/trf.v
-	cp $(FLOW_RESULTS)/6_final.spef $(HANDOFF_DIR)/trf.spef
-	cp constraints/func.sdc $(HANDOFF_DIR)/trf_func.sdc
-	cp constraints/shift.sdc $(HANDOFF_DIR)/trf_shift.sdc
-	ls -l $(HANDOFF_DIR)
+include flow/handoff.mk
 
 # layout and congestion pictures of the final database
 pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
