@@ -14,6 +14,7 @@ include tb/bench.mk
 include tb/gatesim.mk
 include flow/flow.mk
 include flow/report.mk
+include eco/eco.mk
 
 bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench --out build/signoff/bench

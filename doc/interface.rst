@@ -110,7 +110,7 @@ Bits      Width  Field
 89:88     2      pass count minus one
 87:80     8      sector id
 79:72     8      error bits (table below)
-71        1      reserved for the chi-square quality flag, 0
+71        1      chi-square quality flag in revision trf_eco2, set when the chi-square's integer part is above chi2_limit, 0 in the base and trf_eco1 revisions
 70:64     7      reserved, 0
 63:42     22     position at the reference plane, signed, 2^-12 mm
 41:20     22     slope, signed, 2^-19
@@ -153,9 +153,9 @@ Address       Register          Width   Reset                  Content
 0x86          pass_count        2       2                      passes minus one
 0x87          ref_z             16      0                      z of the reference plane, signed, 2^-4 mm
 0x88          sector_id         8       0                      copied into every record
-0x89          near_radius       16      reserved               accepted, no effect in this revision
-0x8A          near_var          16      reserved               accepted, no effect in this revision
-0x8B          chi2_limit        12      reserved               accepted, no effect in this revision
+0x89          near_radius       16      none, rule off         near-wire radius, unsigned, 2^-12 mm, from revision trf_eco1 on. Its write turns the near-wire rule on until the next core reset. Reserved, with no effect, in the base revision
+0x8A          near_var          16      none                   near-wire variance, unsigned, 2^-19 mm2, 4096 to 65535, from revision trf_eco1 on. It is undefined after a reset, so it must be written with or before near_radius. Reserved, with no effect, in the base revision
+0x8B          chi2_limit        12      none, flag off         chi-square limit, unsigned, in units of 1, in revision trf_eco2. Its write turns the quality flag on until the next core reset. Reserved, with no effect, in the base and trf_eco1 revisions
 ============  ================  ======  =====================  =============================================================
 
 A register write with first address A and data words D0 to Dn writes Dk to address A + k, with the address taken modulo 256. Writes to addresses that the table does not list have no effect.
