@@ -259,11 +259,11 @@ total                           97,187    670,411
 Floorplan
 ---------
 
-The macros take 1.707 mm2, six of 683.1 x 416.54 um. They form two stacks of three with channels of about 45 um, so a stack is 3 x 416.54 + 2 x 45 = 1,339.6 um tall. The stacks stand close to the west and east core edges and about 20 um below the top edge, with strips of about 20 um outside them for the macros' edge pins and the tied port-1 pins. The height left over forms the south strip below the stacks, which carries the candidate and link buses between their pins and the center column, so the channels carry only macro buses. The west stack (t0_bank0 in MX, hit_bank0 in R0, t0_bank1 in R0, from south to north) serves ingest. The east stack (rt_bank0 in MX, hit_bank1 in MY, rt_bank1 in R0) serves the engine, with the r(t) banks' port-0 buses and hit_bank1's read port facing the center. The center column holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The candidate and link pins sit in the south strip on the west and east edges, and the port flops are placed beside them. Soft placement blockages keep global placement out of the channels and the west, east and top strips. Logic placed there in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge. The south strip joins the center column directly and is open to logic.
+The six macros take 1.707 mm2, each 683.1 x 416.54 um. They form two stacks of three near the west and east core edges. The west stack (t0_bank0, hit_bank0 and t0_bank1, from south to north) serves ingest, and the east stack (rt_bank0, hit_bank1 and rt_bank1) serves the engine. The macros of a stack stand 52.66 um apart, and strips of about 20 um stay free beside and above each stack for the pins on the macros' outer edges. The center column between the stacks holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The height below the stacks forms the south strip, which joins the center column directly and carries the candidate and link buses, so the channels carry only macro nets. The candidate and link pins sit in the south strip on the west and east edges, with the port flops beside them, and the clock, reset and scan pins sit on the south edge of the center column. Soft placement blockages keep global placement out of the channels and the west, east and top strips. Logic placed there in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge.
 
 The outline is a 1.5:1 rectangle sized for 44% utilization, where utilization is the synthesized standard-cell area, scan flops included, over the core area less the macro footprints. With A_cells the measured cell area, the core area is A_macro + A_cells / 0.44 and the core height is sqrt(core area / 1.5). The center column width is the core width less two stacks of 683.1 um and two strips. It must start at no more than 50% utilization, and the stacks must fit the core height.
 
-The trial netlist (runs place-3 and place-5) gives these figures:
+The outline and the floorplan have these figures:
 
 ==========================================  ==========================
 Quantity                                    Value
@@ -273,26 +273,166 @@ macro area                                  1,707,231 um2
 core area at 44%                            3,230,890 um2
 core                                        2,201.56 x 1,468.80 um
 die                                         2,221.80 x 1,490.56 um
-stack height (macro pitch 462.3 um)         1,341.1 um
-channels between macros                     45.76 um
+macro pitch                                 469.2 um
+stack height                                1,354.94 um
+channels between macros                     52.66 um
 west and east strips                        19.78 and 20.24 um
 top strip                                   22.98 um
-south strip                                 104.68 um
-center column                               795.3 um
-center column utilization, placed           58.5% (place-5 B)
+south strip                                 90.88 um
+center column                               795.34 x 1,377.92 um
 ==========================================  ==========================
 
-The macro pitch is 462.3 um instead of 461.5 um because each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The stacks fit the core height with 127 um to spare, which goes to the south strip. The center column starts above its 50% limit, because the refit engine's multipliers take more than half of the cell area and the outline is sized for 44% over the whole free core. The outline is fixed at RTL freeze from the final cell area.
+The macro pitch is 68 steps of 6.9 um, so that each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The channel of TRF_CHANNEL (52 um) is rounded up to that grid. The stacks fit the core height with 113.86 um to spare, of which the top strip takes 22.98 um and the south strip the rest. The strips are TRF_STRIP (20 um) rounded to the 0.46 um site grid and, for the top strip, to the grid of the top edges. The outline is fixed at RTL freeze from the final cell area.
+
+Macro orientation
+~~~~~~~~~~~~~~~~~
+
+Each port of the SRAM macro has a bus along one edge and a group of pins on a side edge. In the macro's own frame, port 0 (read-write) has din0, dout0, wmask0 and addr0[1:0] along the bottom edge (x 80 to 530 um) and addr0[8:2], csb0, web0 and clk0 on the left edge (y 40 to 185 um). Port 1 (read-only) has dout1, addr1[1:0] and clk1 (x 654 um) on the top edge, addr1[6:2] (y 68 to 97 um) and csb1 (y 396 um) on the right edge, and addr1[8:7] at the right end of the bottom edge. Every macro faces the side group of a port that it uses toward the center column, port 0 on the table banks and port 1 on the hit banks, and its bottom-edge bus toward a channel.
+
+=========  ===========  =========================  =========================  ==================
+Instance   Orientation  Edge toward the column     Outer edge                 Bottom edge faces
+=========  ===========  =========================  =========================  ==================
+t0_bank0   R180         port 0 side group          unused port 1 side group   lower west channel
+hit_bank0  R0           port 1 side group          port 0 side group          lower west channel
+t0_bank1   MY           port 0 side group          unused port 1 side group   upper west channel
+rt_bank0   MX           port 0 side group          unused port 1 side group   lower east channel
+hit_bank1  MY           port 1 side group          port 0 side group          lower east channel
+rt_bank1   R0           port 0 side group          unused port 1 side group   upper east channel
+=========  ===========  =========================  =========================  ==================
+
+The top edges of the hit banks (dout1, addr1[1:0] and clk1) face the upper channels. The top edges of the other four macros carry only tied pins and face the top strip (t0_bank1, rt_bank1) or the south strip (t0_bank0, rt_bank0). The t0 and r(t) banks use port 0 only. trf_sram ties their port-1 inputs, clk1 included, and the clock tree has no sink on their far edges.
+
+The hit banks use both ports, so one of their side groups must face outward. The read port faces the column. It serves the hit prefetch, which is launched three cycles ahead of E0 for every update, and its clk1 pin then lies 29 um from the column on the top edge, where the tree reaches it directly. Facing outward, the read port's side group could not be served from one place, because csb1 and addr1[2] lie 299 um apart, and clk1 would lie 654 um from the column. The write port's side group faces the outer strip instead. It lies 40 to 185 um above the macro's bottom edge, next to the lower channel that already carries din0, addr0[1:0] and wmask0 of the same port, so every write-port net of a hit bank enters through that channel, and ten of them continue up the strip. The write port carries ingest's writes, which are not part of the refit recursion.
+
+Channels
+~~~~~~~~
+
+A channel carries the bottom-edge and top-edge buses of its two macros to the column. Only met1 and met3 run along a channel, because met2 and met4 run vertically. The routes at the column end of each channel are counted from the floorplan database: the pins on the two macro edges that face the channel and connect to a signal net, tied pins included, and the nets that pass through the channel to an outer strip.
+
+============  ==================================  ====  ====  =======  =====
+Channel       Edges                               Live  Tied  Through  Total
+============  ==================================  ====  ====  =======  =====
+lower west    t0_bank0 and hit_bank0 bottom       102   10    10       122
+upper west    hit_bank0 top, t0_bank1 bottom      96    6     0        102
+lower east    rt_bank0 and hit_bank1 bottom       102   10    10       122
+upper east    hit_bank1 top, rt_bank1 bottom      96    6     0        102
+============  ==================================  ====  ====  =======  =====
+
+In a lower channel the table bank gives din0, dout0 and addr0[1:0] (66 live pins), and the hit bank gives din0, addr0[1:0] and addr1[8:7] (36), since its dout0 is unused. The tied pins are wmask0 of both macros and addr1[8:7] of the table bank, and the through nets are the hit bank's write-port side group. In an upper channel the hit bank's top edge gives dout1 (27 of its 32 bits are used), addr1[1:0] and clk1, and the table bank's bottom edge gives 66 live and 6 tied pins. Tie cells are placed beside their pins, so counting tied pins as routes is conservative by up to ten.
+
+The capacity of a channel is its met3 tracks (0.68 um pitch) and its met1 tracks (0.34 um pitch) less the two met1 tracks under each rail, derated by the global-route adjustments of 0.10 on met3 and 0.45 on met1. The met1 rails are 0.48 um wide on every 2.72 um row boundary, and rows fill the channel except for the 5 um halo beside each macro. The capacity must exceed the count by at least 10%. The 6.9 um grid of the top edges allows three channel widths near the first floorplan's:
+
+==============================  =====  =====  =====
+Channel width (um)              45.76  52.66  59.56
+==============================  =====  =====  =====
+macro pitch (um)                462.3  469.2  476.1
+met3 tracks                     67     78     88
+met1 tracks                     135    155    176
+rails                           13     16     18
+met1 tracks clear of the rails  109    123    140
+met3 at 0.90                    60     70     79
+met1 at 0.55                    59     67     77
+capacity                        119    137    156
+spare over 122 routes           -3     15     34
+capacity with the via stacks    95     108    123
+==============================  =====  =====  =====
+
+The build uses 52.66 um (TRF_CHANNEL 52 in flow/config.mk). The lower channels keep 15 tracks (11%) spare and the upper channels 35. At 45.76 um the lower channels would be 3 tracks short, which is the met3 overflow that route-1 showed at these edges until met1 gave up part of its reserve. At 59.56 um the south strip would lose another 13.8 um.
+
+The last row of the table counts the power vias in the channel rows. Each rail meets every met4 strap of its net with a via stack (200 stacks in a 52.66 um channel), and the met3 pad of a stack blocks the two met3 tracks beside the rail. A route along the channel finds 46 of the 78 met3 tracks clear, and the lower channels offer 108 tracks at the adjustments for 122 routes. Their routes can be completed only with about 14 met1 tracks taken from the met1 reserve. The rows of a channel hold only tie cells and repair buffers, and a channel without rows would offer 155 tracks.
+
+Strips
+~~~~~~
+
+The west and east strips face the outer edges of a stack, and the top strip faces the top edges of t0_bank1 and rt_bank1. The pins on those edges, counted from the floorplan database like the channels', are these:
+
+=====  ===========  ==========  ==========  ==================================================
+Strip  Width (um)   Live pins   Tied pins   Live nets
+=====  ===========  ==========  ==========  ==================================================
+west   19.78        12          10          hit_bank0 write-port side group, csb1 of the t0 banks
+east   20.24        12          10          hit_bank1 write-port side group, csb1 of the r(t) banks
+top    22.98        0           6
+=====  ===========  ==========  ==========  ==================================================
+
+The tied pins are addr1[6:2] of each table bank on the west and east strips, and addr1[1:0] and clk1 of the two top macros on the top strip. The csb1 pin of a table bank is driven by a gate of trf_sram that combines sram_enable with the tied port enable. It lies 20 um from the stack's lower or upper corner, so its net enters the strip from the south or the top strip. The ten write-port nets of a hit bank leave the lower channel at its outer end and rise 40 to 185 um in the strip on met2 and met4. The strip has 43 met2 and 21 met4 tracks, and the ten routes at the met2 reserve would need a strip of less than 8 um.
+
+The width of a strip is set by the cells beside the pins, not by the routes. Every tied pin's tie cell sits beside its pin, and the clock buffer of each hit bank's clk0 stands in the strip. flow/tapcell.tcl spaces taps 14 um apart, and a row narrower than about 14 um gets no tap, while the rows stop 5 um from the macros. A strip that holds tapped rows is about 19 um wide. The west and east strips have rows of 14.72 and 15.18 um with 253 taps each beside the stacks, and the top strip has six full rows above the halo. Soft blockages keep global placement out of the three strips, and legalization places the tie cells and buffers in them.
+
+Area for logic
+~~~~~~~~~~~~~~
+
+Logic is placed in the center column (795.34 x 1,377.92 um) and the south strip (2,201.56 x 90.88 um), 1,295,993 um2 in all. The rows there, less the macro halos and the tap cells, offer 1,252,565 um2.
+
+==============================================  =========  ============  ===========
+Cell area                                       um2        of the area   of the rows
+==============================================  =========  ============  ===========
+synthesized, scan flops included (signoff-1)    670,411    51.7%         53.5%
+synthesized, scan flops included (current)      670,425    51.7%         53.5%
+placed after repair (signoff-1)                 760,818    58.7%         60.7%
+==============================================  =========  ============  ===========
+
+The column and the south strip start above 50% and would reach about 59% after placement repair. The outline was fixed at RTL freeze for 44% over the whole free core, the channels and strips that the macros need are out of reach of logic, and the refit engine's multipliers take more than half of the cell area (371,187 um2 in the engine). A start at 50% would need 1,340,822 um2 for logic, which the fixed die cannot give. Routability is judged at global route with the reserves below restored, not by a utilization figure.
+
+Room for the later revisions
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three partial placement blockages at 45% density (TRF_ECO_ROOM and TRF_ECO_ROOM_DENSITY in flow/config.mk) keep room near the logic that the two functional revisions change. Each stands near the registers of its group in signoff-1's placement.
+
+========================  ===========  ===========  ================================  ==========  =========
+Group                     Size (um)    Center (um)  Registers' centroid, signoff-1    Area (um2)  Free (um2)
+========================  ===========  ===========  ================================  ==========  =========
+engine, E2 to E5          120 x 120    1,146, 673   1,150, 681 (1,077 registers)      14,400      1,944
+configuration registers   100 x 100    965, 660     952, 728 (1,694 registers)        10,000      1,350
+formatter                 100 x 60     1,413, 67    1,526, 61 (147 registers)         6,000       810
+========================  ===========  ===========  ================================  ==========  =========
+
+The free area is the room's area times the difference between 45% and the 58.5% that the column held after placement repair in signoff-1. The three rooms free 4,104 um2, enough for 410 to 510 cells of 8 to 10 um2. The near-wire update uses the engine and configuration rooms (3,294 um2) and the chi-square flag the formatter and configuration rooms (2,160 um2), each more than the 1,200 to 1,500 um2 that 150 new cells take. The blockages stay in the base database and are removed only by the stages of the later revisions.
+
+Clock tree
+~~~~~~~~~~
+
+The core clock root is at the south edge of the center column. Every SRAM clock pin in use is a sink of the balanced core tree. These are clk0 of all six macros and clk1 of the two hit banks. The clk0 pins of the t0 and r(t) banks lie on the edges toward the column, and the hit banks' clk1 pins 29 um from it. The clk0 pin of a hit bank faces the outer strip, 683 um from the column, so flow/pre_cts.tcl places a clock buffer (sky130_fd_sc_hd__clkbuf_4) in the strip beside the pin before the tree is built, and the tree builder balances that buffer as a sink. The same script moves each clock gate to the middle of the registers it drives, because placement leaves a gate near its enable logic, and the wire from there to its registers would set the gated branch's insertion delay.
+
+``make clock-report`` (flow/report.mk) measures the tree on the final database with extracted parasitics, at ss, tt and ff, and fails on a miss at any corner:
+
+==========================================================  ==========  ========
+Quantity                                                    Corner      Limit
+==========================================================  ==========  ========
+spread of clk arrivals over registers and SRAM clock pins   ss          0.5 ns
+clock pin slew, registers and SRAM clock pins               tt          150 ps
+distance from each SRAM clock pin to the driver of its net              100 um
+insertion delay, and its spread by clock gate               ss, tt, ff  reported
+==========================================================  ==========  ========
+
+The target is the launch-to-capture skew at ss on clk. The report measures the full spread of arrivals, which bounds the skew of every timed path between registers and SRAM pins.
+
+Power grid and routing
+~~~~~~~~~~~~~~~~~~~~~~
 
 The power grid has met4 straps of 1.6 um at a pitch of 54.28 um for each net, with VGND halfway between VPWR straps. The chip's met5 grid is taken as 3.2 um straps at a pitch of 180 um, VPWR at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates. The feed points for the IR-drop run are the via4 crossings of those straps with the block's met4 straps (``scripts/feed_points.tcl``).
 
-Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. The core clock root is at the south edge of the center column, and the SRAM clock pins hang on the register tree, balanced with the flops that launch their addresses and capture their data.
+Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. Global routing keeps reserves of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4 (flow/pre_route.tcl).
 
 Later revisions
 ---------------
 
-Two functional changes follow netlist freeze on the routed base database. Both keep macros, pins, power grid and clock tree, add at most 150 cells and move at most 300, and put their new flops on existing clock leaves and scan chains. Each adds one resettable enable flag that its register write sets, so the feature is off after every reset until configured.
+Two functional changes follow netlist freeze on the routed base database. Both keep macros, pins, power grid and clock tree, add at most 150 cells and move at most 300, and put their new flops on existing clock leaves and scan chains. Their RTL, model and testbench changes are kept as patches in ``eco/``, which make applies to a copy of the frozen sources, and each revision has its own sign-off configuration. The new registers are plain flops without reset. Each revision adds one resettable flag that the write of its register sets, so the feature is off after every core reset until it is configured. Every register write is a configuration barrier, so a new setting never reaches a track in flight.
 
-Near-wire update (revision trf_eco1). In E2, the time-interpolated radius of the nearer angle bin (r_a when f_a < 256, else r_b) is compared with near_radius. Below it, S takes near_var in place of V' in E3, and E5 takes the wire position as the measurement instead of choosing a side. The largest difference between that radius and the fully interpolated radius is the table's radius change across half an angle bin at that time, which the calibration group bounds when it loads the table.
+Near-wire update (revision trf_eco1). In E2, the time-interpolated radius of the nearer angle bin, r_n = r_a when f_a < 256 and r_b otherwise, is compared with near_radius. The comparison is between true radii, so it needs no secant. A write of near_radius sets the revision's flag, and the update is a near-wire update when the flag is set and r_n < near_radius. The result is registered with the update, and from E3 on near_var takes the place of V':
 
-Chi-square flag (revision trf_eco2). When a track is handed to the formatter, its chi-square's integer part (bits 19:8) is compared with chi2_limit, and a chi-square above the limit sets record bit 71. This needs one more FIFO column. The limit is read at the hand-off, after the configuration barrier, so a limit written while a record waits in a full FIFO never applies to it.
+- E3: the radius r is forced to 0, so the offset is 0, and S = max(C00' + near_var, 1)
+- E5: the measurement is the wire position, m = w, and res = sat(w - x_p, -2^21, 2^21 - 1)
+- E7 and E8: C00_new = near_var K0 >> 16 and C01_new = near_var K1 >> 16, so the covariance follows the variance that set the gain
+
+near_var is a variance along x and is not scaled by 1 + slope^2. A hit at slope 0.75 with a true radius of 0.45 mm and a near_radius of 0.50 mm takes the near-wire update, although its offset along x is 0.5625 mm. The largest difference between r_n and the fully interpolated radius is the table's radius change across half an angle bin at that time, which the calibration group bounds when it loads the table.
+
+Chi-square flag (revision trf_eco2). When the formatter takes a track, its chi-square's integer part (bits 19:8) is compared with chi2_limit, and record bit 71 (the quality flag) is set when chi2_limit has been written since the last core reset and the integer part is above the limit. A chi-square whose integer part equals the limit is not flagged, whatever its fraction. Records without a refit carry a chi-square of 0 and never the flag. The record FIFO stores the bit in one more column, placed above the others so that they keep their places, and the link port returns it as bit 7 of the first beat. The limit is read at the hand-off, after the configuration barrier, so a limit written while a record waits in a full FIFO never applies to it.
+
+The new flops and cells of each revision are listed below. The cell counts are estimates, from Yosys synthesis of the changed logic alone with the typical library and before scan replacement.
+
+===========  ==============================================  =====  =========
+Revision     New flops                                       Flops  New cells
+===========  ==============================================  =====  =========
+trf_eco1     near_radius, near_var, their flag, E3 result    34     about 115
+trf_eco2     chi2_limit, its flag, quality bit, FIFO column  18     about 65
+===========  ==============================================  =====  =========
