@@ -181,7 +181,8 @@ foreach clock $clocks {
       dict set slews [get_full_name $pin] $slew
     }
     set arrival [get_property $pin arrival_max_rise]
-    if {![string is double -strict $arrival]} {
+    # a tied SRAM clock pin reads -inf
+    if {![string is double -strict $arrival] || $arrival < -1e9} {
       incr no_arrival
       continue
     }
