@@ -55,7 +55,7 @@ export TRF_CORE_ORIGIN = 10.12 10.88
 export TRF_UTILIZATION = 44
 export TRF_ASPECT = 1.5
 export TRF_STRIP = 20
-export TRF_CHANNEL = 52
+export TRF_CHANNEL = 45
 export TRF_MACRO_HALO = 5
 export TRF_MACRO_GRID = 6.9 0.8
 
@@ -96,6 +96,8 @@ export HOLD_SLACK_MARGIN = 0.15
 # routing
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
+# global-route reserve by layer, the share of tracks kept free
+export TRF_ROUTE_RESERVE = met1 0.45 met2 0.35 met3 0.10 met4 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl

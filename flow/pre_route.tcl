@@ -1,12 +1,9 @@
 # Lower layers keep more spare capacity for pin access, so detailed routing
 # converges, while met3 and met4 carry the long macro buses through the
-# channels. Cutting met1 and met2 to 0.35 and 0.30 let route-1 converge at
-# global route and cost detailed routing its margin (signoff-1), so the
-# reserves stay and the floorplan makes the room.
-set_global_routing_layer_adjustment met1 0.45
-set_global_routing_layer_adjustment met2 0.35
-set_global_routing_layer_adjustment met3 0.10
-set_global_routing_layer_adjustment met4 0.10
+# channels (TRF_ROUTE_RESERVE).
+foreach {layer reserve} $::env(TRF_ROUTE_RESERVE) {
+  set_global_routing_layer_adjustment $layer $reserve
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1

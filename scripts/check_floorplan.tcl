@@ -54,7 +54,7 @@ set utilization_tolerance 2.0
 set target_aspect 1.5
 set center_limit 50.0
 set strip_range {18.0 22.0}
-set channel_range {52.61 52.71}
+set channel_range {45.71 45.81}
 set halo 5.0
 set macro_grid {6.9 0.8}
 set top_signal_layer met4
