@@ -14,6 +14,7 @@ module trf_tb;
   localparam logic [3:0] OP_MEASURE = 4'd5;
   localparam logic [3:0] OP_END = 4'd6;
   localparam logic [3:0] OP_LIMIT = 4'd7;
+  localparam logic [3:0] OP_SCAN = 4'd8;
 
   localparam int CONFIG_HEADER = 1;
   localparam int CONFIG_DATA = 2;
@@ -34,6 +35,11 @@ module trf_tb;
   localparam int CROSSING_LINK_CYCLES = 5;
   localparam int STALE_LINK_CYCLES = 8;
   localparam real THROUGHPUT_CYCLES = 72.0;
+
+  // The read side of the record FIFO waits seven link cycles after its reset before it
+  // acknowledges the flush, and the handshake and the write pointer then cross twice more,
+  // so no record is presented sooner than this after a link reset ends.
+  localparam int RESUME_LINK_CYCLES = 17;
 
   // clocks and ports
 
@@ -59,6 +65,7 @@ module trf_tb;
   wire link_last;
   logic link_ready;
 
+  logic scan_mode = 1'b0;
   wire [5:0] scan_out;
 
   trf dut (
@@ -75,7 +82,7 @@ module trf_tb;
     .link_last(link_last),
     .link_ready(link_ready),
     .scan_en(1'b0),
-    .scan_mode(1'b0),
+    .scan_mode(scan_mode),
     .scan_in(6'd0),
     .scan_out(scan_out)
   );
@@ -283,21 +290,34 @@ module trf_tb;
     core_sync3 <= core_sync2;
   end
 
+  real link_release_ns = -1.0e9;
+
   always @(posedge link_clk) begin
+    if (link_sync2 && !link_sync3)
+      link_release_ns = now_ns();
     link_sync1 <= link_rst_n;
     link_sync2 <= link_sync1;
     link_sync3 <= link_sync2;
   end
 
+  // scan mode bypasses the synchronizers, so each domain then follows its pin
+  function automatic bit core_in_reset();
+    return scan_mode ? !rst_n : !core_sync3;
+  endfunction
+
+  function automatic bit link_in_reset();
+    return scan_mode ? !link_rst_n : !link_sync3;
+  endfunction
+
   // The bench drives and samples both ports at falling edges. Every port is a flop, so nothing
   // the bench reads or writes there can race a rising edge, in RTL or in a netlist without delays.
 
   always @(negedge clk) begin
-    if (!core_sync3)
+    if (core_in_reset())
       core_checked = 1'b1;
-    if (core_checked && !core_sync3 && cand_ready !== 1'b0)
+    if (core_checked && core_in_reset() && cand_ready !== 1'b0)
       fail("cand_ready high while the core is in reset");
-    if (core_checked && core_sync3 && $isunknown(cand_ready))
+    if (core_checked && !core_in_reset() && $isunknown(cand_ready))
       fail("cand_ready unknown");
   end
 
@@ -363,11 +383,16 @@ module trf_tb;
     return next_ready;
   endfunction
 
+  logic [127:0] scan_records [$];
+
   // a beat moves at the next rising edge when valid and the ready set here are both high
   function automatic void link_beat();
     if (link_valid && beat_count == 0 && !presented) begin
       presented = 1'b1;
       presented_ns = now_ns();
+      if (!scan_mode && presented_ns - link_release_ns < RESUME_LINK_CYCLES * link_period_ns)
+        fail($sformatf("record presented %0.1f link cycles after a link reset ended, sooner than the flush allows",
+                       (presented_ns - link_release_ns) / link_period_ns - 0.5));
     end
     holding = link_valid && !link_ready;
     held_beat = {link_last, link_data};
@@ -387,7 +412,10 @@ module trf_tb;
     if (must_finish)
       held_finished++;
     must_finish = 1'b0;
-    record_arrived({first_beat, link_data}, presented_ns);
+    if (scan_mode)
+      scan_records.push_back({first_beat, link_data});
+    else
+      record_arrived({first_beat, link_data}, presented_ns);
     if (measuring) begin
       if (measure_count == measure_warm)
         measure_first_ns = now_ns();
@@ -405,7 +433,7 @@ module trf_tb;
   endfunction
 
   always @(negedge link_clk) begin
-    if (!link_sync3) begin
+    if (link_in_reset()) begin
       link_checked = 1'b1;
       if (link_valid !== 1'b0)
         fail("link_valid high while the link domain is in reset");
@@ -428,7 +456,7 @@ module trf_tb;
         fail($sformatf("link beat changed while held: %h to %h", held_beat, {link_last, link_data}));
     end
     link_ready = ready_pattern();
-    if (link_sync3 && link_checked)
+    if (!link_in_reset() && link_checked)
       link_beat();
   end
 
@@ -530,6 +558,73 @@ module trf_tb;
     reset_busy = 1'b0;
   endtask
 
+  // scan mode
+
+  // wait for a time at least 50 ps from a rising edge of either clock
+  task automatic away_from_edges();
+    real start_ns = now_ns();
+    while (near_edge(start_ns))
+      start_ns += 0.1;
+    #((start_ns - now_ns()) * 1ns);
+  endtask
+
+  // Both resets enter scan mode, and the packets on the following lines are sent with the link
+  // held low. The clock gates are then open, so every record FIFO entry takes the formatter's
+  // record at each clk edge. Of the records held behind the link, the first waits whole in the
+  // link port and every later one reads back as the newest.
+  task automatic run_scan(int spacing, int count);
+    int first = next_base;
+    real limit_ns;
+    ready_override = READY_LOW;
+    away_from_edges();
+    rst_n = 1'b0;
+    link_rst_n = 1'b0;
+    repeat (8) @(negedge clk);
+    scan_mode = 1'b1;
+    repeat (2) @(negedge clk);
+    away_from_edges();
+    rst_n = 1'b1;
+    link_rst_n = 1'b1;
+
+    // no synchronizer, so cand_ready rises at the first clk edge
+    @(posedge clk);
+    @(negedge clk);
+    if (cand_ready !== 1'b1)
+      fail("in scan mode cand_ready did not rise at the first clk edge after rst_n");
+
+    for (int packet = 0; packet < count; packet++) begin
+      cand_valid = 1'b1;
+      cand_data = stim[line + 1 + packet][31:0];
+      cand_last = stim[line + 1 + packet][32];
+      while (cand_ready !== 1'b1)
+        @(negedge clk);
+      @(negedge clk);
+      cand_valid = 1'b0;
+      repeat (spacing) @(negedge clk);
+    end
+
+    ready_override = READY_FREE;
+    limit_ns = now_ns() + 100.0 * link_period_ns;
+    while (scan_records.size() < count || now_ns() < limit_ns) begin
+      @(negedge link_clk);
+      if (now_ns() > limit_ns + 1000.0 * link_period_ns)
+        fail($sformatf("scan mode: %0d of %0d records arrived", scan_records.size(), count));
+    end
+    if (scan_records.size() != count)
+      fail($sformatf("scan mode: %0d records for %0d packets", scan_records.size(), count));
+    foreach (scan_records[index]) begin
+      logic [127:0] want = expected[index == 0 ? first : first + count - 1];
+      if (scan_records[index] != want)
+        fail($sformatf("scan mode record %0d, model/dut:%s\n  model %h\n  dut   %h",
+                       index, field_diff(want, scan_records[index]), want, scan_records[index]));
+      status[first + index] = RECEIVED;
+    end
+    received_total += count;
+    next_base += count;
+    core_resets_seen = core_effects;
+    segment_open = 1'b0;
+  endtask
+
   // command interpreter
 
   int line = 0;
@@ -557,9 +652,11 @@ module trf_tb;
   int config_stalls = 0;
   bit config_stalled = 1'b0;
 
+  // a word marked prompt must find cand_ready high in the cycle it is first offered
   task automatic run_word();
     int role = int'(stim[line][91:88]);
     int gap = int'(stim[line][87:64]);
+    bit prompt = stim[line][33];
     if (role == CONFIG_HEADER)
       config_stalls = 0;
     repeat (gap) begin
@@ -579,6 +676,8 @@ module trf_tb;
         cand_valid = 1'b0;
         return;
       end
+      if (prompt)
+        fail($sformatf("cand_ready low in the cycle word %h was offered, which the block must take at once", stim[line][31:0]));
       if (role == CONFIG_DATA && !config_stalled) begin
         config_stalled = 1'b1;
         config_stalls++;
@@ -706,6 +805,10 @@ module trf_tb;
             join_none
             line++;
           end
+        end
+        OP_SCAN: begin
+          run_scan(int'(a), int'(b));
+          line += 1 + int'(b);
         end
         OP_MEASURE: begin
           measure_warm = int'(a);

@@ -5,8 +5,9 @@ Each run NAME gets NAME.stim.hex, one bench command per line, and NAME.expect.he
 the model's 128-bit records of every segment in sequence order.  A segment is the
 traffic between two core resets.
 
-Command line, 24 hex digits: op[95:92] a[91:64] b[63:36] last[32] data[31:0].  A word's
-a holds its role in a configuration packet in bits 27:24 and the idle cycles before it below.
+Command line, 24 hex digits: op[95:92] a[91:64] b[63:36] prompt[33] last[32] data[31:0].
+A word's a holds its role in a configuration packet in bits 27:24 and the idle cycles before
+it below.  The bench fails when a word marked prompt is not taken in the cycle it is offered.
 """
 
 import pathlib
@@ -33,6 +34,7 @@ OP_RESET = 4
 OP_MEASURE = 5
 OP_END = 6
 OP_LIMIT = 7
+OP_SCAN = 8
 
 LINK_HIGH = 0
 LINK_LOW = 1
@@ -88,7 +90,7 @@ class Run:
         self.expected += self.block.created
         self.block = None
 
-    def send(self, words, gap=0):
+    def send(self, words, gap=0, prompt=False):
         """words: (word, last) pairs; gap: idle cycles, a number or a function."""
         for word, last in words:
             starts = self.block.packet is None or (self.block.packet == "candidate" and word >> 28 != model.HIT_CODE)
@@ -102,7 +104,7 @@ class Run:
             self.block.word(word, last)
             idle = gap() if callable(gap) else gap
             assert idle < 1 << 24
-            self.emit(OP_WORD, role << 24 | idle, len(self.block.created), int(last), word)
+            self.emit(OP_WORD, role << 24 | idle, len(self.block.created), int(prompt) << 1 | int(last), word)
 
     def try_send(self, words, gap=0):
         """Sends words if the model can refit them, else drops the case."""
@@ -131,6 +133,18 @@ class Run:
         self.emit(OP_RESET, a, int(delay_ps))
         if kind & CORE:
             self.core_reset_armed = True
+
+    def scan(self, words, spacing):
+        """Both resets into scan mode, then one-word packets spaced apart, with the link held low."""
+        self.drain()
+        self.close_segment()
+        block = CountingBlock(model.Config(), self.tables)
+        block.stream(words)
+        self.emit(OP_SCAN, spacing, len(words))
+        for word, last in words:
+            self.emit(OP_WORD, 0, 0, int(last), word)
+        self.expected += block.created
+        self.core_reset_armed = True
 
     def end(self):
         self.drain()
@@ -279,6 +293,20 @@ def tracks():
         run.send(model.register_packet(0x86, [run.rng.randint(0, 3)]))
         for _ in range(run.rng.randint(1, 6)):
             run.send(run.track(run.rng.randint(1, 32)), gap=lambda: run.rng.choice((0, 0, 0, 3)))
+    run.drain()
+
+    # Into a drained block, a short candidate and then one that follows after a gap stream in
+    # at one word per cycle, while ingest still works out the first one's starting state. Only
+    # the second one's last word may wait for it.
+    run.send(model.register_packet(0x86, [0]))
+    for gap in range(1, 13):
+        for hits in (1, 6):
+            run.drain()
+            run.send(run.track(hits), prompt=True)
+            second = run.track(20)
+            run.send(second[:1], gap=gap, prompt=True)
+            run.send(second[1:-1], prompt=True)
+            run.send(second[-1:])
     run.end()
     return run
 
@@ -728,6 +756,11 @@ def resets_both():
         run.segment()
     for _ in range(5):
         run.send(run.track(run.rng.randint(1, 24)))
+
+    # scan mode, resets from the pins and clock gates open
+    run.scan([(0x3 << 28 | run.rng.getrandbits(28), True),
+              (run.event_time(), True),
+              (run.event_time(), True)], spacing=200)
     run.end()
     return run
 
