@@ -45,7 +45,7 @@ Pass 1 starts at the first kept hit's wire with the slope of the line through th
 
     x0 = w_first,  z0 = z_first,  slope0 = (w_last - w_first) * 2^11 / (z_last - z_first)
 
-The quotient is truncated toward zero and saturated to the 22-bit slope range. When the two z are equal (a single hit, or all hits in one layer) slope0 is 0. A serial divider in ingest computes slope0 in 24 cycles after the last hit, and the slot becomes visible to the scheduler only then. Ingest holds cand_ready low during the division. The first update of pass 1 predicts no distance (dz = 0), so x_p equals the first wire and the side rule takes the positive side. The later hits and passes resolve the sides. On the synthetic detector of the model checks, about 5% of tracks settle on a mirror solution of the first hits, and their chi-square shows it.
+The quotient is truncated toward zero and saturated to the 22-bit slope range. When the two z are equal (a single hit, or all hits in one layer) slope0 is 0. A serial divider in ingest computes slope0 in 24 cycles after the last hit, and the slot becomes visible to the scheduler only then. Ingest goes on taking the next candidate's words during the division, and only that candidate's last word can wait for the division to finish. The first update of pass 1 predicts no distance (dz = 0), so x_p equals the first wire and the side rule takes the positive side. The later hits and passes resolve the sides. On the synthetic detector of the model checks, about 5% of tracks settle on a mirror solution of the first hits, and their chi-square shows it.
 
 Refit engine
 ------------
