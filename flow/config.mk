@@ -60,8 +60,11 @@ export TRF_MACRO_HALO = 5
 export TRF_MACRO_GRID = 6.9 0.8
 
 # ECO room: group, offset from the column's center (x) and from the stack's
-# middle or, for the formatter, the core's bottom edge (y), width and height
-export TRF_ECO_ROOM = engine 35 -106 120 120 config -146 -119 100 100 formatter 302 56 100 60
+# middle or, for the formatter, the core's bottom edge (y), width and height.
+# The first rooms, placed at the centroids of whole groups, lay hundreds of
+# um from the registers that the revisions change (route-3), so none is set
+# until they are placed at those registers.
+export TRF_ECO_ROOM =
 export TRF_ECO_ROOM_DENSITY = 45
 export CORE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "%.2f %.2f %.2f %.2f", $$1, $$2, $$1 + $$3, $$2 + $$4}')
 export DIE_AREA = $(shell echo $(TRF_CORE_ORIGIN) $(TRF_CORE_SIZE) | awk '{printf "0 0 %.2f %.2f", 2 * $$1 + $$3, 2 * $$2 + $$4}')
@@ -78,7 +81,7 @@ export TRF_CHIP_MET5 = 3.2 180 45 135
 
 # placement
 export PLACE_DENSITY = 0.62
-export GPL_ROUTABILITY_DRIVEN = 1
+export GPL_ROUTABILITY_DRIVEN = 0
 export GPL_TIMING_DRIVEN = 1
 export SLEW_MARGIN = 20
 export CAP_MARGIN = 20
@@ -89,6 +92,10 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/place_repair.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
+# The clock gates and SRAM clock pins form the tree builder's macro tree. Its
+# default clustering joined up to four of them across 1,366 um behind chains
+# of delay buffers (route-3), so each is a sink of its own.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1 -macro_clustering_max_diameter 100
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15

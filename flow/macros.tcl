@@ -75,7 +75,8 @@ create_blockage -region [list $center_x1 $stack_y1 [expr {$east_x + $macro_width
 # their fan-in. The ECO stages remove them before they place.
 set center_x [expr {($center_x0 + $center_x1) / 2.0}]
 set stack_middle [expr {($stack_y0 + $stack_y1) / 2.0}]
-foreach {group dx dy width height} $::env(TRF_ECO_ROOM) {
+set rooms [expr {[info exists ::env(TRF_ECO_ROOM)] ? $::env(TRF_ECO_ROOM) : ""}]
+foreach {group dx dy width height} $rooms {
   set x [expr {$center_x + $dx}]
   set y [expr {$group eq "formatter" ? $core_y0 + $dy : $stack_middle + $dy}]
   create_blockage -region [list [expr {$x - $width / 2.0}] [expr {$y - $height / 2.0}] \
