@@ -92,10 +92,11 @@ export PRE_REPAIR_TIMING_POST_PLACE_TCL = flow/place_repair.tcl
 
 # clock tree
 export SKIP_CTS_REPAIR_TIMING = 1
-# The clock gates and SRAM clock pins form the tree builder's macro tree. Its
-# default clustering joined up to four of them across 1,366 um behind chains
-# of delay buffers (route-3), so each is a sink of its own.
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -macro_clustering_size 1 -macro_clustering_max_diameter 100
+# The clock gates and SRAM clock pins form the tree builder's macro tree,
+# whose default clustering joins up to four of them across 1,366 um behind
+# chains of delay buffers. A macro cluster size of 1 crashed the tree builder
+# (signal 11 in TritonCTS, route-4), so the default stays.
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.15
