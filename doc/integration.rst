@@ -166,7 +166,7 @@ Power
 
 The block has one supply pair, VPWR and VGND, at 1.80 V nominal. Its grid is met1 rails under the cell rows and met4 straps of 1.6 um at a pitch of 54.28 um for each net, with VGND halfway between VPWR straps. The SRAMs' supply rings (vccd1, vssd1) are reached only from met5, so 14 short met5 straps of each net over the SRAMs join each ring to the met4 straps beside the macro. They lie on the chip's met5 straps and are pins of the abstract.
 
-The chip's met5 grid must be 3.2 um straps at a pitch of 180 um, VPWR centered at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates, so that its straps land on the block's met4 straps and coincide with its met5 segments over the SRAMs. A chip grid at another pitch or offset would cross those segments with the other net. The static drop is taken with the block fed at the via4 crossings of the chip's straps with the block's met4 straps, 201 for VPWR and 136 for VGND (``signoff/trf.feeds.toml``, written by ``scripts/feed_points.tcl`` from the floorplan), with each SRAM taken at 6 mW when active. The block's share of the chip's drop budget is 3% of each rail, and the chip's grid above it must keep its own drop within the rest, because the two drops add.
+The chip's met5 grid must be 3.2 um straps at a pitch of 180 um, VPWR centered at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates, so that its straps land on the block's met4 straps and coincide with its met5 segments over the SRAMs. A chip grid at another pitch or offset would cross those segments with the other net. The block must therefore be placed, in R0 or MY, with its y origin in chip coordinates equal to the center of a chip VPWR met5 strap less 45 um, modulo 180 um. With the chip's VPWR straps centered at y = 45 + 180n um, for example, the block's origin lies on a multiple of 180 um. The static drop is taken with the block fed at the via4 crossings of the chip's straps with the block's met4 straps, 201 for VPWR and 136 for VGND (``signoff/trf.feeds.toml``, written by ``scripts/feed_points.tcl`` from the floorplan), with each SRAM taken at 6 mW when active. The block's share of the chip's drop budget is 3% of each rail, and the chip's grid above it must keep its own drop within the rest, because the two drops add.
 
 The block drew 146.2 mW at tt, 1.80 V, 25 C in sign-off's power check of signoff-1, with the activity of the testbench's workload run in the functional mode. Its static drop has not yet been measured in a passing run. In signoff-1 the grid was not in one piece, because nine probe buffers had no supply connection, so the drop analysis did not run.
 

@@ -259,7 +259,7 @@ total                           97,187    670,411
 Floorplan
 ---------
 
-The six macros take 1.707 mm2, each 683.1 x 416.54 um. They form two stacks of three near the west and east core edges. The west stack (t0_bank0, hit_bank0 and t0_bank1, from south to north) serves ingest, and the east stack (rt_bank0, hit_bank1 and rt_bank1) serves the engine. The macros of a stack stand 52.66 um apart, and strips of about 20 um stay free beside and above each stack for the pins on the macros' outer edges. The center column between the stacks holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The height below the stacks forms the south strip, which joins the center column directly and carries the candidate and link buses, so the channels carry only macro nets. The candidate and link pins sit in the south strip on the west and east edges, with the port flops beside them, and the clock, reset and scan pins sit on the south edge of the center column. Soft placement blockages keep global placement out of the channels and the west, east and top strips. Logic placed there in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge.
+The six macros take 1.707 mm2, each 683.1 x 416.54 um. They form two stacks of three near the west and east core edges. The west stack (t0_bank0, hit_bank0 and t0_bank1, from south to north) serves ingest, and the east stack (rt_bank0, hit_bank1 and rt_bank1) serves the engine. The macros of a stack stand 45.76 um apart, and strips of about 20 um stay free beside and above each stack for the pins on the macros' outer edges. The center column between the stacks holds the configuration registers, the scheduler and the engine, with the contexts beside the E0 read mux. The height below the stacks forms the south strip, which joins the center column directly and carries the candidate and link buses, so the channels carry only macro nets. The candidate and link pins sit in the south strip on the west and east edges, with the port flops beside them, and the clock, reset and scan pins sit on the south edge of the center column. The channels hold no cell rows, and soft placement blockages keep global placement out of the west, east and top strips. Logic placed in the strips in the first clock-tree run reached the center column only across the macros, which leave no routing tracks on met1 to met4, and global routing did not converge.
 
 The outline is a 1.5:1 rectangle sized for 44% utilization, where utilization is the synthesized standard-cell area, scan flops included, over the core area less the macro footprints. With A_cells the measured cell area, the core area is A_macro + A_cells / 0.44 and the core height is sqrt(core area / 1.5). The center column width is the core width less two stacks of 683.1 um and two strips. It must start at no more than 50% utilization, and the stacks must fit the core height.
 
@@ -273,16 +273,16 @@ macro area                                  1,707,231 um2
 core area at 44%                            3,230,890 um2
 core                                        2,201.56 x 1,468.80 um
 die                                         2,221.80 x 1,490.56 um
-macro pitch                                 469.2 um
-stack height                                1,354.94 um
-channels between macros                     52.66 um
+macro pitch                                 462.3 um
+stack height                                1,341.14 um
+channels between macros                     45.76 um
 west and east strips                        19.78 and 20.24 um
 top strip                                   22.98 um
-south strip                                 90.88 um
-center column                               795.34 x 1,377.92 um
+south strip                                 104.68 um
+center column                               795.34 x 1,364.12 um
 ==========================================  ==========================
 
-The macro pitch is 68 steps of 6.9 um, so that each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The channel of TRF_CHANNEL (52 um) is rounded up to that grid. The stacks fit the core height with 113.86 um to spare, of which the top strip takes 22.98 um and the south strip the rest. The strips are TRF_STRIP (20 um) rounded to the 0.46 um site grid and, for the top strip, to the grid of the top edges. The outline is fixed at RTL freeze from the final cell area.
+The macro pitch is 67 steps of 6.9 um, so that each macro's top edge sits 0.8 um above a multiple of 6.9 um, where the macro's pins meet the routing grid cleanly. The channel of TRF_CHANNEL (45 um) is rounded up to that grid. The stacks fit the core height with 127.66 um to spare, of which the top strip takes 22.98 um and the south strip the rest. The strips are TRF_STRIP (20 um) rounded to the 0.46 um site grid and, for the top strip, to the grid of the top edges. The outline is fixed at RTL freeze from the final cell area.
 
 Macro orientation
 ~~~~~~~~~~~~~~~~~
@@ -312,34 +312,30 @@ A channel carries the bottom-edge and top-edge buses of its two macros to the co
 ============  ==================================  ====  ====  =======  =====
 Channel       Edges                               Live  Tied  Through  Total
 ============  ==================================  ====  ====  =======  =====
-lower west    t0_bank0 and hit_bank0 bottom       102   10    10       122
+lower west    t0_bank0 and hit_bank0 bottom       97    15    10       122
 upper west    hit_bank0 top, t0_bank1 bottom      96    6     0        102
-lower east    rt_bank0 and hit_bank1 bottom       102   10    10       122
+lower east    rt_bank0 and hit_bank1 bottom       97    15    10       122
 upper east    hit_bank1 top, rt_bank1 bottom      96    6     0        102
 ============  ==================================  ====  ====  =======  =====
 
-In a lower channel the table bank gives din0, dout0 and addr0[1:0] (66 live pins), and the hit bank gives din0, addr0[1:0] and addr1[8:7] (36), since its dout0 is unused. The tied pins are wmask0 of both macros and addr1[8:7] of the table bank, and the through nets are the hit bank's write-port side group. In an upper channel the hit bank's top edge gives dout1 (27 of its 32 bits are used), addr1[1:0] and clk1, and the table bank's bottom edge gives 66 live and 6 tied pins. Tie cells are placed beside their pins, so counting tied pins as routes is conservative by up to ten.
+In a lower channel the table bank gives din0, dout0 and addr0[1:0] (66 live pins), and the hit bank gives 27 bits of din0, addr0[1:0] and addr1[8:7] (31), since its dout0 is unused. The tied pins are wmask0 of both macros, addr1[8:7] of the table bank and the five din0 bits of the hit bank that ingest always writes as 0. The through nets are the hit bank's write-port side group. In an upper channel the hit bank's top edge gives dout1 (27 of its 32 bits are used), addr1[1:0] and clk1, and the table bank's bottom edge gives 66 live and 6 tied pins.
 
-The capacity of a channel is its met3 tracks (0.68 um pitch) and its met1 tracks (0.34 um pitch) less the two met1 tracks under each rail, derated by the global-route adjustments of 0.10 on met3 and 0.45 on met1. The met1 rails are 0.48 um wide on every 2.72 um row boundary, and rows fill the channel except for the 5 um halo beside each macro. The capacity must exceed the count by at least 10%. The 6.9 um grid of the top edges allows three channel widths near the first floorplan's:
+The channels hold no cell rows. flow/tapcell.tcl cuts every row at the channel ends, so no met1 rail and no power via stack lies in a channel. A row there would hold only tie cells and repair buffers, while its rail and the via stacks at every met4 strap would block about a third of the channel's met3 tracks (route-2). The tie cells of a channel's tied pins and the repair buffers of its nets are placed in the rows at the channel's mouth, in the center column and in the outer strip. Every tied pin therefore takes a route along the channel and is counted as one.
 
-==============================  =====  =====  =====
-Channel width (um)              45.76  52.66  59.56
-==============================  =====  =====  =====
-macro pitch (um)                462.3  469.2  476.1
-met3 tracks                     67     78     88
-met1 tracks                     135    155    176
-rails                           13     16     18
-met1 tracks clear of the rails  109    123    140
-met3 at 0.90                    60     70     79
-met1 at 0.55                    59     67     77
-capacity                        119    137    156
-spare over 122 routes           -3     15     34
-capacity with the via stacks    95     108    123
-==============================  =====  =====  =====
+The capacity of a channel is its met3 tracks (0.68 um pitch) and its met1 tracks (0.34 um pitch), derated by the global-route reserves of 0.10 on met3 and 0.45 on met1. The tracks are counted in the floorplan database between the two macro edges.
 
-The build uses 52.66 um (TRF_CHANNEL 52 in flow/config.mk). The lower channels keep 15 tracks (11%) spare and the upper channels 35. At 45.76 um the lower channels would be 3 tracks short, which is the met3 overflow that route-1 showed at these edges until met1 gave up part of its reserve. At 59.56 um the south strip would lose another 13.8 um.
+=====================  =====  =====
+Channel of 45.76 um    Lower  Upper
+=====================  =====  =====
+met3 tracks            67     68
+met1 tracks            135    134
+met3 at 0.90           60     61
+met1 at 0.55           74     73
+capacity               134    134
+routes                 122    102
+=====================  =====  =====
 
-The last row of the table counts the power vias in the channel rows. Each rail meets every met4 strap of its net with a via stack (200 stacks in a 52.66 um channel), and the met3 pad of a stack blocks the two met3 tracks beside the rail. A route along the channel finds 46 of the 78 met3 tracks clear, and the lower channels offer 108 tracks at the adjustments for 122 routes. Their routes can be completed only with about 14 met1 tracks taken from the met1 reserve. The rows of a channel hold only tie cells and repair buffers, and a channel without rows would offer 155 tracks.
+The capacity must exceed the count by at least 10%. The upper channels keep 32 tracks (31%) spare, and the lower channels 12 tracks (9.8%), which is 0.2 of a track short. The next width on the 6.9 um grid, 52.66 um, would give 155 tracks (27% over 122), but it takes 13.8 um from the south strip, which held half of route-2's global-route overflow at that width. The lower channels therefore stay at 45.76 um, and the overflow per channel at global route with the reserves restored shows whether their margin holds.
 
 Strips
 ~~~~~~
@@ -356,62 +352,58 @@ top    22.98        0           6
 
 The tied pins are addr1[6:2] of each table bank on the west and east strips, and addr1[1:0] and clk1 of the two top macros on the top strip. The csb1 pin of a table bank is driven by a gate of trf_sram that combines sram_enable with the tied port enable. It lies 20 um from the stack's lower or upper corner, so its net enters the strip from the south or the top strip. The ten write-port nets of a hit bank leave the lower channel at its outer end and rise 40 to 185 um in the strip on met2 and met4. The strip has 43 met2 and 21 met4 tracks, and the ten routes at the met2 reserve would need a strip of less than 8 um.
 
-The width of a strip is set by the cells beside the pins, not by the routes. Every tied pin's tie cell sits beside its pin, and the clock buffer of each hit bank's clk0 stands in the strip. flow/tapcell.tcl spaces taps 14 um apart, and a row narrower than about 14 um gets no tap, while the rows stop 5 um from the macros. A strip that holds tapped rows is about 19 um wide. The west and east strips have rows of 14.72 and 15.18 um with 253 taps each beside the stacks, and the top strip has six full rows above the halo. Soft blockages keep global placement out of the three strips, and legalization places the tie cells and buffers in them.
+The width of a strip is set by the cells beside the pins, not by the routes. A strip holds the tie cells of its own tied pins and of channel pins near the channel's outer end, and the clock buffer of each hit bank's clk0. flow/tapcell.tcl spaces taps 14 um apart, and a row narrower than about 14 um gets no tap, while the rows stop 5 um from the macros. A strip that holds tapped rows is about 19 um wide. The west and east strips have rows of 14.72 and 15.18 um with 253 taps each beside the stacks, and the top strip has six full rows above the halo. Soft blockages keep global placement out of the three strips, and legalization places the tie cells and buffers in them.
 
 Area for logic
 ~~~~~~~~~~~~~~
 
-Logic is placed in the center column (795.34 x 1,377.92 um) and the south strip (2,201.56 x 90.88 um), 1,295,993 um2 in all. The rows there, less the macro halos and the tap cells, offer 1,252,565 um2.
+Logic is placed in the center column (795.34 x 1,364.12 um) and the south strip (2,201.56 x 104.68 um), 1,315,399 um2 in all. The rows there, less the macro halos and the tap cells, offer 1,271,331 um2.
 
 ==============================================  =========  ============  ===========
 Cell area                                       um2        of the area   of the rows
 ==============================================  =========  ============  ===========
-synthesized, scan flops included (signoff-1)    670,411    51.7%         53.5%
-synthesized, scan flops included (current)      670,425    51.7%         53.5%
-placed after repair (signoff-1)                 760,818    58.7%         60.7%
+synthesized, scan flops included (signoff-1)    670,411    51.0%         52.7%
+synthesized, scan flops included (current)      670,425    51.0%         52.7%
+placed after repair (signoff-1)                 760,818    57.8%         59.8%
 ==============================================  =========  ============  ===========
 
-The column and the south strip start above 50% and would reach about 59% after placement repair. The outline was fixed at RTL freeze for 44% over the whole free core, the channels and strips that the macros need are out of reach of logic, and the refit engine's multipliers take more than half of the cell area (371,187 um2 in the engine). A start at 50% would need 1,340,822 um2 for logic, which the fixed die cannot give. Routability is judged at global route with the reserves below restored, not by a utilization figure.
+The column and the south strip start above 50% and would reach about 58% after placement repair. The outline was fixed at RTL freeze for 44% over the whole free core, the channels and strips that the macros need are out of reach of logic, and the refit engine's multipliers take more than half of the cell area (371,187 um2 in the engine). A start at 50% would need 1,340,822 um2 for logic, which the fixed die cannot give. Routability is judged at global route with the reserves below restored, not by a utilization figure.
+
+Global placement is timing-driven at a target density of 0.62 and runs without the routability mode (GPL_ROUTABILITY_DRIVEN 0 in flow/config.mk). In route-3 that mode inflated cells where its congestion estimate was high and, together with the first ECO rooms, moved cells to the bottom of the column. The column's lowest 285 um reached a cell density of 70.1%, against 62.2% in signoff-1, and global routing grew its overflow in the south strip under the east stack at both reserve settings. The south strip carries the candidate and link buses, the port flops, the formatter and the record FIFO, and its routes are not yet budgeted like the channels'.
 
 Room for the later revisions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Three partial placement blockages at 45% density (TRF_ECO_ROOM and TRF_ECO_ROOM_DENSITY in flow/config.mk) keep room near the logic that the two functional revisions change. Each stands near the registers of its group in signoff-1's placement.
-
-========================  ===========  ===========  ================================  ==========  =========
-Group                     Size (um)    Center (um)  Registers' centroid, signoff-1    Area (um2)  Free (um2)
-========================  ===========  ===========  ================================  ==========  =========
-engine, E2 to E5          120 x 120    1,146, 673   1,150, 681 (1,077 registers)      14,400      1,944
-configuration registers   100 x 100    965, 660     952, 728 (1,694 registers)        10,000      1,350
-formatter                 100 x 60     1,413, 67    1,526, 61 (147 registers)         6,000       810
-========================  ===========  ===========  ================================  ==========  =========
-
-The free area is the room's area times the difference between 45% and the 58.5% that the column held after placement repair in signoff-1. The three rooms free 4,104 um2, enough for 410 to 510 cells of 8 to 10 um2. The near-wire update uses the engine and configuration rooms (3,294 um2) and the chi-square flag the formatter and configuration rooms (2,160 um2), each more than the 1,200 to 1,500 um2 that 150 new cells take. The blockages stay in the base database and are removed only by the stages of the later revisions.
+No room is reserved for the later revisions in this build (TRF_ECO_ROOM is empty in flow/config.mk). The first rooms were three partial placement blockages at 45% density, each at the centroid of a whole unit group in signoff-1's placement: E2 to E5 of the engine, the configuration registers and the formatter. The registers of an engine stage are spread over the whole column, so the engine room lay 570 to 920 um from the registers that the near-wire revision changes (the E3 radius pair, the variance path of E3 and E4, and e4_radius), and the configuration room 405 um from cfg_meas_var, beside which near_radius and near_var belong (run route-3 and design review R32). A room is to be placed at those registers, and at the formatter and record_fifo for the chi-square flag, with its size taken from the cells that it must hold. Its placement is open. flow/detail_place.tcl releases such a room after global placement, because the detailed placer takes a partial blockage for a hard one (run place-6).
 
 Clock tree
 ~~~~~~~~~~
 
 The core clock root is at the south edge of the center column. Every SRAM clock pin in use is a sink of the balanced core tree. These are clk0 of all six macros and clk1 of the two hit banks. The clk0 pins of the t0 and r(t) banks lie on the edges toward the column, and the hit banks' clk1 pins 29 um from it. The clk0 pin of a hit bank faces the outer strip, 683 um from the column, so flow/pre_cts.tcl places a clock buffer (sky130_fd_sc_hd__clkbuf_4) in the strip beside the pin before the tree is built, and the tree builder balances that buffer as a sink. The same script moves each clock gate to the middle of the registers it drives, because placement leaves a gate near its enable logic, and the wire from there to its registers would set the gated branch's insertion delay.
 
+The tree builder builds the clock gates and the SRAM clock pins as a macro tree of their own, apart from the register tree, and balances the two trees by latency. A macro cluster size of 1, which would make every clock gate and every SRAM clock pin a sink of its own in that tree, crashed the tree builder (route-4), so CTS_ARGS in flow/config.mk keeps the default clustering. With it, route-2's tree joined up to four of them in clusters as wide as 1,366 um and evened out their arrivals with chains of delay buffers. The pin hit_bank0 clk1 shared a cluster with t0_bank1 clk0 behind five clkbuf_16 that added 1.13 ns and gave the latest arrival of the tree, and the clk0 pins of rt_bank0 and rt_bank1 ended 102 and 108 um from their drivers.
+
 ``make clock-report`` (flow/report.mk) measures the tree on the final database with extracted parasitics, at ss, tt and ff, and fails on a miss at any corner:
 
 ==========================================================  ==========  ========
 Quantity                                                    Corner      Limit
 ==========================================================  ==========  ========
-spread of clk arrivals over registers and SRAM clock pins   ss          0.5 ns
+spread of late clk arrivals over registers and SRAM pins    ss          0.5 ns
 clock pin slew, registers and SRAM clock pins               tt          150 ps
 distance from each SRAM clock pin to the driver of its net              100 um
 insertion delay, and its spread by clock gate               ss, tt, ff  reported
 ==========================================================  ==========  ========
 
-The target is the launch-to-capture skew at ss on clk. The report measures the full spread of arrivals, which bounds the skew of every timed path between registers and SRAM pins.
+The report reads the late arrival of the rising edge at each pin (arrival_max_rise) under the constraints that the flow wrote with the database. These carry the derates of the functional constraints, so every cell and net of the clock path is taken at its late derate of 1.05, and the measured spread is 5% above the spread of nominal arrivals. It is not the launch-to-capture skew of a timed path under on-chip variation, which takes the launch path late and the capture path early and credits their common path. Between two sinks with latencies L1 and L2 and a common path C, that skew exceeds the nominal difference by 0.05 (L1 + L2 - 2C). For the two extreme sinks of route-2's tree, with nominal latencies of 4.67 and 3.48 ns at ss and C = 1.47 ns, this is 0.26 ns. The measured set also leaves out the CLK pins of the clock gates, whose enable paths are timed. Sign-off's setup and hold checks include the skew with on-chip variation on every timed path.
+
+The target is not met yet. The tree of route-2 spread the register arrivals at ss over 1.25 ns with the placement estimate, and other options of the tree builder did not narrow it (run cts-2).
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The power grid has met4 straps of 1.6 um at a pitch of 54.28 um for each net, with VGND halfway between VPWR straps. The chip's met5 grid is taken as 3.2 um straps at a pitch of 180 um, VPWR at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates. The feed points for the IR-drop run are the via4 crossings of those straps with the block's met4 straps (``scripts/feed_points.tcl``).
+The power grid has met4 straps of 1.6 um at a pitch of 54.28 um for each net, with VGND halfway between VPWR straps. The chip's met5 grid is taken as 3.2 um straps at a pitch of 180 um, VPWR at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates. The feed points for the IR-drop run are the via4 crossings of those straps with the block's met4 straps (``scripts/feed_points.tcl``). The block's position on the chip must keep that phase, as the integration notes state (section Power).
 
-Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. Global routing keeps reserves of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4 (flow/pre_route.tcl).
+Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. Global routing keeps reserves of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4 (TRF_ROUTE_RESERVE in flow/config.mk).
 
 Later revisions
 ---------------
