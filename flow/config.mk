@@ -105,7 +105,10 @@ export HOLD_SLACK_MARGIN = 0.15
 export MIN_ROUTING_LAYER = met1
 export MAX_ROUTING_LAYER = met4
 # global-route reserve by layer, the share of tracks kept free
-export TRF_ROUTE_RESERVE = met1 0.45 met2 0.35 met3 0.10 met4 0.10
+# With 0.45 on met1 and 0.35 on met2, global routing ended with 324 tracks of
+# overflow after 71 iterations on route-4's placement (13,192 and 7,851 in
+# route-2 and route-3), and with these reserves it converged in 48.
+export TRF_ROUTE_RESERVE = met1 0.35 met2 0.30 met3 0.10 met4 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
