@@ -96,3 +96,53 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 0 router markers, 0 from the DRC deck besides the missing fill
      - 865,454 with diodes
      - signoff-1.rst
+   * - place-6
+     - 21f5369, virtual repair in global placement
+     - placement, stopped in detailed placement (DPL-0033)
+     - not measured
+     - not measured
+     - not run
+     - not run
+     - not run
+     - 764,054 after the repair at 3_4
+     - place-6.rst
+   * - route-2
+     - 21f5369 to 6d55ebf, revised floorplan, 52.66 um channels
+     - global route stopped at iteration 43
+     - -0.586 (tree)
+     - -23.8 (tree)
+     - +0.140 (tree)
+     - 13,192 at iteration 40
+     - not run
+     - 832,610 after the tree
+     - route-2.rst
+   * - cts-2
+     - route-2's placement, tree options
+     - clock tree
+     - -0.480
+     - -33.8
+     - not measured
+     - not run
+     - not run
+     - not measured
+     - cts-2.rst
+   * - route-3
+     - 7085a7f, 45.76 um channels without rows
+     - global route stopped at iterations 44 and 46
+     - -0.900 (tree)
+     - -318.1 (tree)
+     - +0.130 (tree)
+     - 7,851 and 3,775 at iteration 40
+     - not run
+     - not measured
+     - route-3.rst
+   * - route-4
+     - 7c19a0a to 612a6a7, placement as route-1
+     - global route: 324 overflow at 0.45/0.35, converged at 0.35/0.30
+     - -0.478 (tree)
+     - -17.0 (tree)
+     - +0.146 (tree)
+     - 324 and 0
+     - not run
+     - 763,007 placed
+     - route-4.rst
