@@ -119,7 +119,7 @@ One row for each flow run that decided something. Timing is the flow's own repor
    * - cts-2
      - route-2's placement, tree options
      - clock tree
-     - -0.480
+     - -0.680
      - -33.8
      - not measured
      - not run

@@ -6,6 +6,7 @@ patience = 3
 # database that the ECO is taken on.
 [vars]
 eco_build = "build/eco"
+flow_build = "build/flow"
 start = "base"
 
 [[mode]]
@@ -18,16 +19,16 @@ sdc = ["constraints/shift.sdc"]
 
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
-lef = "build/flow/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
+lef = "$flow_build/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 model = ["tb/sky130_sram_2kbyte_1rw1r_32x512_8.v"]
 
 [files]
-synth = "build/flow/results/sky130hd/trf/eco1/1_2_yosys.v"
-odb = "build/flow/results/sky130hd/trf/eco1/6_final.odb"
-gds = "build/flow/results/sky130hd/trf/eco1/6_final.gds"
+synth = "$flow_build/results/sky130hd/trf/eco1/1_2_yosys.v"
+odb = "$flow_build/results/sky130hd/trf/eco1/6_final.odb"
+gds = "$flow_build/results/sky130hd/trf/eco1/6_final.gds"
 
 [frozen]
-start = "build/flow/results/sky130hd/trf/$start/6_final.odb"
+start = "$flow_build/results/sky130hd/trf/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
 except = ["config_registers/cfg_near_*", "engine/e3_near_wire*"]
