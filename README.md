@@ -8,25 +8,26 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-Figures come from run signoff-1, the full sign-off run of `make signoff` in a clean checkout, whose RTL is the RTL of this commit and whose flow is that of commit 1888122 (runs/signoff-1.rst). The verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4, below), and the first build of the revised floorplan to reach a converged global route (route-4, commits 7c19a0a to 612a6a7) was still in its repair after global routing when this commit was made, so no sign-off figure of the revised floorplan exists yet. Rows marked with a later run come from that run, and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | throughput | at least 1.1 tracks per us | 1.111 (72.0 cycles per track) | signoff-1, bench `test=workload` |
 | testbench, gate-level runs | every run passes | 13 of 13, gatesim 18 of 18 | signoff-1 |
-| mutants | 26 of 30 and 14 of 20 | 26 of 30, 17 of 20 | signoff-1 |
+| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | `make mutants` at 99eb58c |
 | coverage | 90% of lines and branches | 98.7% of lines, 97.7% of branches | signoff-1 |
 | equivalence, crossings, constraints | pass | pass | signoff-1 |
-| cells | about 38,000 | 97,187 (listed) | signoff-1, synthesis |
+| cells | 76,000 planned, at most 1.5 times | 97,187 | signoff-1, synthesis |
 | utilization at the start | 44% | 43.9% | scripts/check_floorplan.tcl |
-| center column at the start | at most 50% | 58.5% after placement repair (listed) | place-5 |
+| center column at the start | at most 50% | 59.1% after placement repair (listed) | route-4, scripts/check_floorplan.tcl |
 | aspect ratio | 1.5:1 | 1.499 | scripts/check_floorplan.tcl |
 | setup at ss, 1.60 V, 100 C, OCV | 0 | -9.032 ns, 188 endpoints (listed) | signoff-1 |
 | hold | 0 | -1.734 ns at ss, -0.651 ns at ff (listed) | signoff-1 |
 | slew and capacitance | Liberty and SDC limits | 688 and 12 pins over at ss (listed) | signoff-1 |
-| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins (listed) | signoff-1 |
-| clock skew at ss | none set | 2.23 ns on clk, 0.23 ns on link_clk | signoff-1, `make clock-report` |
-| global route overflow | 0 | 0 | route-1 |
+| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off, 1.556 ns at hit_bank1/macro/clk0 in the clock report (listed) | signoff-1 |
+| clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 1.655 ns on route-4's tree with placement estimates | signoff-1 and route-4, `make clock-report` |
+| SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins; 106 to 468 um, four pins on route-4's tree (listed) | signoff-1 and route-4, `make clock-report` |
+| global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 after 48 at 0.35 and 0.30 | route-4 |
 | detailed routing | no markers | 0 from the router, 1 short in sign-off (listed) | signoff-1 |
 | antennas | clean | 6 nets into SRAM inputs (listed) | signoff-1 |
 | power grid, static IR drop | one piece, 3% per rail | 18 supply pins cut off, drop not run (listed) | signoff-1 |
@@ -51,20 +52,23 @@ The RTL is frozen as of commit e983318. Since then, an RTL change needs a reason
 ## Closed and open
 
 Closed:
-- The specification, interface, integration notes and review table (doc/), with a bit-exact reference model (model/) and its numerical checks of covariance positivity, fit bias and pass agreement.
-- The full RTL at its full size, frozen, and a self-checking testbench of nine runs that matches every record against the model. Coverage is part of CI.
+- The specification, interface, integration notes and review table (doc/), with a bit-exact reference model (model/) and its numerical checks of covariance positivity, fit bias and pass agreement. The review table holds the rows of the floorplan revision for closure (R22 to R35).
+- The full RTL at its full size, frozen, and a self-checking testbench of nine runs that matches every record against the model. Coverage is part of CI. Three of the seven surviving mutants are now caught, three are argued equivalent at the ports and one cannot show at the specified clocks (runs/mutants.rst).
 - Constraints for the func and shift modes, the flow with the designed floorplan, scan flops swapped in and six chains stitched, and the floorplan check.
-- The first full pass (signoff-1): the clean build of `make signoff` through detailed routing, fill, extraction and the GDS, the sign-off command's full run in both modes at every corner, and the project's own checks on the final layout (scan shift through every chain with a broken-chain run that must fail, a four-state reset simulation in Icarus, the floorplan and scan-target check, the clock skew and insertion report at each corner, and the layout and congestion pictures in runs/).
+- The first full pass (signoff-1) and its project checks.
+- The floorplan revision for closure as far as global routing (runs route-2, route-3 and route-4): the t0 banks re-faced so that every macro's used side pins face the column, port 1's clock tied on the banks that do not read through it, 45.76 um channels with no rows in them, SRAM clock pins as sinks of the tree with a buffer beside each outward clk0 pin, clock gates beside their registers, no probe buffers from the setup repair after placement, and the density fill written to the GDS. route-4 converged at global route at route-1's reserves.
+- The clock report holds the tree to the targets of the specification (skew, clock pin slew, SRAM pin to driver) and fails `make signoff` on a miss, and `make stage-area` reports the area that each stage adds.
+- Both later revisions as patches on copies of the RTL, model and testbench (eco/), with their bench runs and mutants passing and their sign-off configurations (signoff/trf_eco1.toml, signoff/trf_eco2.toml).
+- `make handoff` and the hand-off checks, tried on signoff-1's database.
 
 Open:
-- Setup (-9.03 ns) and hold (-1.73 ns) at sign-off, with the slew and capacitance misses. Most of setup, slew and capacitance trace to global-route detours in the full center column, as the congestion picture shows (runs/signoff-1_congestion.png), and the hold misses lie on scan data inputs in the formatter.
-- Nine probe buffers from the flow's setup repair after placement, which break the grid, drop, routing and LVS checks. The flow now excludes them from the next build, and the timing ECO replaces them.
-- The timing ECO on the routed database (`make eco`). It is written, and on signoff-1's database its repair reached +0.002 ns of setup and +0.050 ns of hold before rerouting, but its detailed routing of 4,668 changed nets was still at 6,303 markers after nine iterations at this commit (runs/signoff-1.rst). It is not yet part of `make signoff`, and its layout has not been judged.
-- The flow's metal density fill, which the GDS lacks, six antenna nets into SRAM inputs, and the clock pin slew at tt.
-- The cell count far above the planned 38,000 (see below), and the center column between the SRAM stacks at 58.5% instead of at most 50%.
-- Seven mutants survive the testbench (runs/mutants.rst), within the bars.
-- The hand-off views of a signed-off layout, and both later revisions.
-- The items in signoff/pending.
+- A sign-off run of the revised floorplan (signoff-2). route-4 reached a converged global route, and its repair after global routing was still running when this commit was made.
+- Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
+- The clock tree's skew, clock pin slew and SRAM pin distances against the clock report's targets (cts-2, route-4). The skew lies between the sub-trees of the 140 clock gates and the register tree, which the tree builder balances only by mean latency.
+- The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
+- Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
+- The physical ECO stages of both revisions on the routed base (flow/eco1.tcl, flow/eco2.tcl are not yet in the repository), their sign-off runs, the hand-off views of a signed-off layout, and release 1.0.
+- The timing ECO (`make eco`) stays a scripted stage for the last violations and has not been judged on a layout.
 
 ## Size
 
@@ -88,10 +92,28 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make signoff` | the flow to GDS, `signoff run signoff/trf.toml` and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
 | `make scan-shift`, `scan-shift-bad`, `reset-x` | scan shift and four-state reset simulations of the final netlist |
 | `make clock-report` | clock insertion and skew at each corner, SRAM clock pins included |
-| `make pictures`, `handoff` | layout and congestion pictures, and the hand-off views |
+| `make pictures` | layout and congestion pictures of the final database |
+| `make handoff` | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner and the SDC of each mode, in build/handoff/base and build/handoff/eco2 (below) |
+| `make stage-area` | standard-cell area after each saved stage, with diodes, tree, hold and repair cells |
+| `make eco1-src`, `eco2-src` | copies of the RTL, model and testbench with the revisions' patches, in build/eco |
+| `make eco1-bench`, `eco2-bench`, `eco1-mutants`, `eco2-mutants` | the sign-off command's bench and mutants on those copies |
 | `make eco` | the timing ECO on the routed database, in build/flow/results/sky130hd/trf/eco, judged by `signoff run signoff/trf.toml -D variant=eco` |
 | `make route-detours` | nets whose global route runs over 200 um beyond their pins' span |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs (.ci/run) |
 
 build/ should be a link to a cache folder outside the checkout. Every result is rebuilt from committed files.
+
+## Hand-off files
+
+`make handoff` writes these for the base (build/handoff/base) and, once its final database exists, the revision with both ECOs (build/handoff/eco2). The SRAM has a typical view only, so every timing figure through it is an estimate.
+
+| File | Content |
+|---|---|
+| trf.gds | the layout, with the SRAM cells and the density fill |
+| trf.lef | abstract: pins on met2 and met3, supply pins on met4 and the met5 straps over the SRAMs, obstructions on met1 to met4 |
+| trf_slow.lib, trf_typical.lib, trf_fast.lib | timing models at ss 1.60 V 100 C, tt 1.80 V 25 C and ff 1.95 V -40 C, each written in a session that loads only its own corner |
+| trf.v, trf_pwr.v | netlist without and with supply pins |
+| trf_slow.spef, trf_typical.spef, trf_fast.spef | parasitics extracted with the kit's rules for each corner |
+| trf_func.sdc, trf_shift.sdc | the constraints of each mode |
+
