@@ -185,3 +185,4 @@ stage-slack: $(FLOW_RESULTS)/3_place.odb scripts/stage_slack.tcl
 feed-points: $(FLOW_RESULTS)/2_floorplan.odb scripts/feed_points.tcl
 	$(FLOW_ORFS) run RUN_SCRIPT=scripts/feed_points.tcl RUN_LOG_NAME_STEM=feed_points \
 	    TRF_FEED_ODB=$< TRF_FEED_TOML=signoff/trf.feeds.toml
+include flow/eco_functional.mk

@@ -1,0 +1,70 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(TRF_ECO_ODB) $::env(TRF_ECO_SDC)
+set_dont_use $::env(DONT_USE_CELLS)
+source scripts/eco_edit.tcl
+set block [ord::get_db_block]
+
+# func mode constraints, placement parasitics
+set ::clock_tree_built 1
+read_sdc $::env(TRF_ECO_CONSTRAINTS)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set report $::env(REPORTS_DIR)/5_5_$eco.rpt
+file delete $report
+eco_slack $report "$start_label, placement parasitics"
+
+# The density fill on the signal layers comes back in the finish step, so
+# the new wires are routed without it. Fill above them is frozen and stays.
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+remove_fillers
+set top_level [[[ord::get_db_tech] findLayer $::env(MAX_ROUTING_LAYER)] getRoutingLevel]
+foreach fill [$block getFills] {
+  if {[[$fill getTechLayer] getRoutingLevel] <= $top_level} {
+    odb::dbFill_destroy $fill
+  }
+}
+global_route -start_incremental
+eco_snapshot
+set unloaded [eco_unloaded_before]
+set chains_before [eco_chain_lengths]
+
+# the revision's registers, comparator and muxes from the patched netlist
+source $::env(TRF_ECO_EDITS)
+eco_place_new
+eco_choose_nets
+eco_connect_clocks
+eco_stitch
+set removed [eco_sweep $unloaded]
+utl::info FLW 951 "[llength $::eco_cells] cells added, [llength $::eco_registers] of them flops, [llength $removed] removed: $removed"
+utl::info FLW 952 "scan chains [join $chains_before { }] before, [join [eco_chain_lengths] { }] after"
+
+eco_legalize
+lassign [eco_destroy_changed_wires] changed moved rerouted
+utl::info FLW 953 "$changed cells new or moved ($moved moved), [llength $rerouted] nets to route again"
+set channel [open $::env(REPORTS_DIR)/5_5_$eco_nets.txt w]
+puts $channel [join $rerouted \n]
+close $channel
+
+write_db $::env(RESULTS_DIR)/5_5_$eco_placed.odb
+
+# routing of the changed nets
+# New cells stand on wires of other nets, which the router moves in its
+# repair iterations. TRF_ECO_ROUTE_ITERATIONS bounds them for a trial run.
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_$eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/5_5_$eco_drc.rpt \
+    -droute_end_iter $::env(TRF_ECO_ROUTE_ITERATIONS) -verbose 1
+for {set round 0} {$round < $::env(TRF_ECO_ANTENNA_ROUNDS) && [check_antennas]} {incr round} {
+  repair_antennas
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_5_$eco_drc.rpt \
+      -droute_end_iter $::env(TRF_ECO_ROUTE_ITERATIONS) -verbose 1
+}
+check_antennas -report_file $::env(REPORTS_DIR)/5_5_$eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+estimate_parasitics -placement
+eco_slack $report "$label, placement parasitics"
+write_db $::env(RESULTS_DIR)/5_route.odb
+file copy -force $::env(RESULTS_DIR)/$::env(TRF_ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc

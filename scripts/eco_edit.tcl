@@ -1,0 +1,579 @@
+# Procedures that apply the edits that scripts/eco_patch.py writes, and the
+# placement, clock, scan and wiring steps around them. The stage scripts
+# flow/eco1.tcl and flow/eco2.tcl source this file.
+
+set ::eco_block [ord::get_db_block]
+set ::eco_db [ord::get_db]
+set ::eco_cells {}
+set ::eco_registers {}
+set ::eco_choices {}
+set ::eco_clocks {}
+
+proc eco_net {name} {
+  set net [$::eco_block findNet $name]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::eco_block $name]
+  }
+  return $net
+}
+
+proc eco_inst {name} {
+  set inst [$::eco_block findInst $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 940 "ECO edit names $name, which the database lacks"
+  }
+  return $inst
+}
+
+proc eco_cell {name master kind} {
+  if {[$::eco_block findInst $name] ne "NULL"} {
+    utl::error FLW 941 "ECO cell $name exists already"
+  }
+  set inst [odb::dbInst_create $::eco_block [$::eco_db findMaster $master] $name]
+  if {$inst eq "NULL"} {
+    utl::error FLW 942 "ECO cell $name of $master could not be made"
+  }
+  lappend ::eco_cells $inst
+  if {$kind eq "register"} {
+    lappend ::eco_registers $inst
+  }
+}
+
+proc eco_connect {inst pin net} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    utl::error FLW 943 "[$inst getName] has no pin $pin"
+  }
+  if {[$iterm getNet] ne "NULL"} {
+    $iterm disconnect
+  }
+  $iterm connect $net
+}
+
+# An existing net is chosen among equal candidates once the cell has a place.
+proc eco_pin {name pin kind nets} {
+  set inst [eco_inst $name]
+  if {$kind eq "new"} {
+    eco_connect $inst $pin [eco_net $nets]
+  } else {
+    lappend ::eco_choices [list $inst $pin $nets]
+  }
+}
+
+proc eco_rewire {name pin kind nets} {
+  eco_pin $name $pin $kind $nets
+}
+
+proc eco_clock {name pin kind source} {
+  lappend ::eco_clocks [list [eco_inst $name] $pin $kind $source]
+}
+
+# The port keeps its net, pin and output buffer, whose input takes the new
+# driver's net. A port without a buffer takes the new net itself.
+proc eco_port {port kind net} {
+  set bterm [$::eco_block findBTerm $port]
+  if {$kind ne "new"} {
+    utl::error FLW 944 "port $port would be driven by an existing net"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    set master [[[$iterm getInst] getMaster] getName]
+    if {[$iterm isOutputSignal] && [regexp {__(buf|clkbuf)_} $master]} {
+      eco_connect [$iterm getInst] A [eco_net $net]
+      return
+    }
+  }
+  $bterm disconnect
+  $bterm connect [eco_net $net]
+}
+
+# Functional loads move to the new net. Scan inputs, diodes and the ECO's own
+# cells stay, and a buffer that also leads to a scan input stays too, with
+# its own functional loads moved, so the chains keep their order.
+proc eco_move_loads {net target} {
+  set moved 0
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[$iterm isOutputSignal] || [[$iterm getMTerm] getName] eq "SCD"
+        || [string match *diode* $master] || [lsearch -exact $::eco_cells $inst] >= 0} {
+      continue
+    }
+    if {[regexp {__(buf|dlygate|dlymetal|clkdlybuf|clkbuf)\w*_} $master]
+        && [eco_next_scan_pin [[$inst findITerm X] getNet]] ne "NULL"} {
+      incr moved [eco_move_loads [[$inst findITerm X] getNet] $target]
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $target
+    incr moved
+  }
+  return $moved
+}
+
+proc eco_move {from to} {
+  if {[eco_move_loads [$::eco_block findNet $from] [eco_net $to]] == 0} {
+    utl::error FLW 945 "no load of $from moves to $to"
+  }
+}
+
+proc eco_center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc eco_driver_point {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set inst [$iterm getInst]
+      if {[$inst isPlaced]} {
+        return [eco_center $inst]
+      }
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    return [list [$box xMin] [$box yMin]]
+  }
+  return {}
+}
+
+proc eco_distance {a b} {
+  return [expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}]
+}
+
+# Each new cell goes to the middle of the placed cells that it connects to.
+# Cells with only new neighbours follow them over a few rounds.
+proc eco_place_new {} {
+  set position [dict create]
+  for {set round 0} {$round < 8} {incr round} {
+    foreach inst $::eco_cells {
+      set points {}
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set neighbour [$other getInst]
+          if {$neighbour eq $inst} {
+            continue
+          }
+          if {[dict exists $position $neighbour]} {
+            lappend points [dict get $position $neighbour]
+          } elseif {[$neighbour isPlaced] && [lsearch -exact $::eco_cells $neighbour] < 0} {
+            lappend points [eco_center $neighbour]
+          }
+        }
+      }
+      foreach choice $::eco_choices {
+        if {[lindex $choice 0] eq $inst} {
+          set point [eco_driver_point [$::eco_block findNet [lindex [lindex $choice 2] 0]]]
+          if {$point ne {}} {
+            lappend points $point
+          }
+        }
+      }
+      if {[llength $points]} {
+        set x 0
+        set y 0
+        foreach point $points {
+          set x [expr {$x + [lindex $point 0]}]
+          set y [expr {$y + [lindex $point 1]}]
+        }
+        dict set position $inst [list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]]
+      }
+    }
+  }
+  foreach inst $::eco_cells {
+    if {![dict exists $position $inst]} {
+      utl::error FLW 946 "[$inst getName] has no placed neighbour"
+    }
+    lassign [dict get $position $inst] x y
+    $inst setLocation [expr {int($x)}] [expr {int($y)}]
+    $inst setPlacementStatus PLACED
+  }
+}
+
+# Of the nets that carry the same values, each cell reads the one whose
+# driver is nearest.
+proc eco_choose_nets {} {
+  foreach choice $::eco_choices {
+    lassign $choice inst pin names
+    set here [eco_center $inst]
+    set best ""
+    set best_distance 0
+    foreach name $names {
+      set net [$::eco_block findNet $name]
+      if {$net eq "NULL"} {
+        if {[regexp {^1'[bh]([01])$} $name -> bit]} {
+          utl::error FLW 947 "[$inst getName]/$pin would need a tie cell"
+        }
+        continue
+      }
+      set point [eco_driver_point $net]
+      if {$point eq {}} {
+        continue
+      }
+      set distance [eco_distance $here $point]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 948 "no net found for [$inst getName]/$pin"
+    }
+    eco_connect $inst $pin $best
+  }
+}
+
+# Port or clock gate behind a clock net, through the tree's buffers.
+proc eco_clock_root {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      return [list port [$bterm getName]]
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {__s?dlclkp_} $master]} {
+      return [list gate [$driver getName]]
+    }
+    if {![regexp {__(clkbuf|buf|clkinv|inv)_} $master]} {
+      return {}
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return {}
+}
+
+# New flops join the nearest leaf of the frozen tree that comes from their
+# clock's port or gate. No clock buffer is added.
+proc eco_connect_clocks {} {
+  set leaves {}
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] ne "CLOCK" && ![string match clknet_* [$net getName]]} {
+      continue
+    }
+    set sinks 0
+    foreach iterm [$net getITerms] {
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {__s?e?df} [[[$iterm getInst] getMaster] getName]]} {
+        incr sinks
+      }
+    }
+    if {$sinks > 0} {
+      lappend leaves [list $net [eco_clock_root $net] [eco_driver_point $net]]
+    }
+  }
+  foreach clock $::eco_clocks {
+    lassign $clock inst pin kind source
+    set here [eco_center $inst]
+    set best ""
+    foreach leaf $leaves {
+      lassign $leaf net root point
+      if {$root ne [list $kind $source] || $point eq {}} {
+        continue
+      }
+      set distance [eco_distance $here $point]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $net
+        set best_distance $distance
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 949 "no clock leaf from $kind $source for [$inst getName]"
+    }
+    eco_connect $inst $pin $best
+    $best setSigType CLOCK
+  }
+}
+
+# The next scan input after a net: a flop's scan data pin, the lockup
+# latch or the scan output buffer, through buffers and hold delay cells.
+proc eco_next_scan_pin {net} {
+  set frontier [list $net]
+  for {set depth 0} {$depth < 8 && [llength $frontier]} {incr depth} {
+    set reached {}
+    foreach current $frontier {
+      foreach iterm [$current getITerms] {
+        set pin [[$iterm getMTerm] getName]
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {$pin eq "SCD" || ([regexp {__dlxtn_} $master] && $pin eq "D")
+            || [string match scan_out_buffer_* [$inst getName]]} {
+          return $iterm
+        }
+        if {$pin eq "A" && [regexp {__(buf|dlygate|dlymetal|clkdlybuf|clkbuf)\w*_} $master]} {
+          lappend reached [[$inst findITerm X] getNet]
+        }
+      }
+    }
+    set frontier [lsearch -all -inline -not -exact $reached NULL]
+  }
+  return "NULL"
+}
+
+# Flops of each chain, from its scan input to its scan output.
+proc eco_chain_lengths {} {
+  set lengths {}
+  set chain 0
+  while {[set port [$::eco_block findBTerm "scan_in\[$chain\]"]] ne "NULL"} {
+    set count 0
+    set iterm [eco_next_scan_pin [$port getNet]]
+    while {$iterm ne "NULL" && ![string match scan_out_buffer_* [[$iterm getInst] getName]]} {
+      set inst [$iterm getInst]
+      if {[[$iterm getMTerm] getName] eq "SCD"} {
+        incr count
+      }
+      set output [$inst findITerm Q]
+      set iterm [eco_next_scan_pin [$output getNet]]
+    }
+    lappend lengths $count
+    incr chain
+  }
+  return $lengths
+}
+
+# The scan input of the flop that follows a scan flop.
+proc eco_scan_successor {flop} {
+  return [eco_next_scan_pin [[$flop findITerm Q] getNet]]
+}
+
+# Each new flop goes into the chain of the nearest scan flop on the same
+# clock, right behind it. Synchronizer stages keep their own successors.
+proc eco_stitch {} {
+  set flops {}
+  foreach inst [$::eco_block getInsts] {
+    if {[lsearch -exact $::eco_cells $inst] >= 0} {
+      continue
+    }
+    if {![regexp {__s(e)?df} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[regexp {(sync|reset)_stage} [$inst getName]]} {
+      continue
+    }
+    lappend flops [list $inst [eco_clock_root [[$inst findITerm CLK] getNet]] [eco_center $inst]]
+  }
+  foreach inst $::eco_registers {
+    set root [eco_clock_root [[$inst findITerm CLK] getNet]]
+    set here [eco_center $inst]
+    set best ""
+    foreach flop $flops {
+      lassign $flop other other_root point
+      if {[lindex $other_root 1] ne [lindex $root 1] && [lindex $other_root 0] eq "port"} {
+        continue
+      }
+      set distance [eco_distance $here $point]
+      if {$best eq "" || $distance < $best_distance} {
+        set successor [eco_scan_successor $other]
+        if {$successor ne "NULL"} {
+          set best $other
+          set best_distance $distance
+          set best_successor $successor
+        }
+      }
+    }
+    if {$best eq ""} {
+      utl::error FLW 950 "no scan flop near [$inst getName]"
+    }
+    set scan_net [$best_successor getNet]
+    eco_connect $inst SCD $scan_net
+    eco_connect $inst SCE [[$best findITerm SCE] getNet]
+    set output [[$inst findITerm Q] getNet]
+    if {$output eq "NULL"} {
+      set output [eco_net "[$inst getName].q"]
+      eco_connect $inst Q $output
+    }
+    $best_successor disconnect
+    $best_successor connect $output
+    lappend flops [list $inst $root $here]
+  }
+}
+
+# Cells whose outputs the edit left without loads, removed until none is left.
+proc eco_unloaded {inst} {
+  set outputs 0
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    incr outputs
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    if {[llength [$net getBTerms]]} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {$other ne $iterm && ![string match *diode* [[[$other getInst] getMaster] getName]]} {
+        return 0
+      }
+    }
+  }
+  return [expr {$outputs > 0}]
+}
+
+proc eco_sweep {before} {
+  set removed {}
+  set changed 1
+  while {$changed} {
+    set changed 0
+    foreach inst [$::eco_block getInsts] {
+      set master [$inst getMaster]
+      if {[$master isBlock] || [dict exists $before [$inst getName]]} {
+        continue
+      }
+      if {[regexp {__(s?e?df|dl|tap|fill|decap|diode)} [$master getName]]} {
+        continue
+      }
+      if {![eco_unloaded $inst]} {
+        continue
+      }
+      set nets {}
+      foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL" && ![[$iterm getNet] isSpecial]} {
+          lappend nets [$iterm getNet]
+        }
+      }
+      lappend removed [$inst getName]
+      odb::dbInst_destroy $inst
+      foreach net $nets {
+        set pins 0
+        foreach iterm [$net getITerms] {
+          if {![string match *diode* [[[$iterm getInst] getMaster] getName]]} {
+            incr pins
+          }
+        }
+        if {$pins == 0 && [llength [$net getBTerms]] == 0} {
+          foreach iterm [$net getITerms] {
+            lappend removed [[$iterm getInst] getName]
+            odb::dbInst_destroy [$iterm getInst]
+          }
+          odb::dbNet_destroy $net
+        }
+      }
+      set changed 1
+    }
+  }
+  return $removed
+}
+
+proc eco_unloaded_before {} {
+  set before [dict create]
+  foreach inst [$::eco_block getInsts] {
+    if {[eco_unloaded $inst]} {
+      dict set before [$inst getName] 1
+    }
+  }
+  return $before
+}
+
+proc eco_net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc eco_snapshot {} {
+  set ::eco_old_master [dict create]
+  set ::eco_old_location [dict create]
+  foreach inst [$::eco_block getInsts] {
+    dict set ::eco_old_master [$inst getName] [[$inst getMaster] getName]
+    dict set ::eco_old_location [$inst getName] [$inst getLocation]
+  }
+  set ::eco_old_pins [dict create]
+  foreach net [$::eco_block getNets] {
+    if {![$net isSpecial]} {
+      dict set ::eco_old_pins [$net getName] [eco_net_pins $net]
+    }
+  }
+}
+
+# Only new and resized cells are legalized, so the routed cells keep their
+# places and wires.
+proc eco_legalize {} {
+  set locked {}
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $::eco_old_master $name]
+        && [dict get $::eco_old_master $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+}
+
+# Wires of every net whose pins changed or moved go, and the router draws
+# them again.
+proc eco_destroy_changed_wires {} {
+  set changed_insts [dict create]
+  set moved 0
+  foreach inst [$::eco_block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::eco_old_master $name]} {
+      dict set changed_insts $name 1
+    } elseif {[dict get $::eco_old_master $name] ne [[$inst getMaster] getName]
+              || [dict get $::eco_old_location $name] ne [$inst getLocation]} {
+      dict set changed_insts $name 1
+      incr moved
+    }
+  }
+  set rerouted {}
+  foreach net [$::eco_block getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set name [$net getName]
+    set changed [expr {![dict exists $::eco_old_pins $name] || [dict get $::eco_old_pins $name] ne [eco_net_pins $net]}]
+    if {!$changed} {
+      foreach iterm [$net getITerms] {
+        if {[dict exists $changed_insts [[$iterm getInst] getName]]} {
+          set changed 1
+          break
+        }
+      }
+    }
+    if {$changed} {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+      lappend rerouted $name
+    }
+  }
+  return [list [dict size $changed_insts] $moved $rerouted]
+}
+
+proc eco_slack {report title} {
+  set channel [open $report a]
+  puts $channel "== $title"
+  close $channel
+  foreach corner {slow fast} {
+    foreach delay {max min} {
+      set channel [open $report a]
+      puts $channel "-- $corner $delay"
+      close $channel
+      report_checks -path_delay $delay -scenes $corner -group_path_count 1 -format end -digits 3 >> $report
+    }
+  }
+}
