@@ -28,4 +28,4 @@ Tree. With the placement estimate the register arrivals at ss spread from 3.66 t
 
 The congestion picture (runs/route-4_congestion.png, made by scripts/layout_pictures.tcl from route-4's tree database with the restored reserves and global routing allowed to end congested) shows the center column at 80 to 100% of its capacity from top to bottom and the channels near their limit, with spare capacity only along the die's top and west edges and in the south strip's west end.
 
-After the global route at route-1's reserves had converged, the repair of slew and capacitance with global-route parasitics put in 837 buffers and resized 785 cells, and the incremental global route that follows it was still running 45 minutes later, where signoff-1's took 43 s. The run was left going.
+After the global route at route-1's reserves had converged, the repair of slew and capacitance with global-route parasitics put in 837 buffers and resized 785 cells, and the incremental global route that follows it was still running 1 h 45 min later, where signoff-1's took 43 s, so route-4 has no saved global route. The stage after its repair needs the same look as the placement had: which nets the 837 buffers split and where the incremental route spends its iterations.

@@ -67,7 +67,7 @@ Open:
 - The clock tree's skew, clock pin slew and SRAM pin distances against the clock report's targets (cts-2, route-4). The skew lies between the sub-trees of the 140 clock gates and the register tree, which the tree builder balances only by mean latency.
 - The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
 - Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
-- The physical ECO stages of both revisions on the routed base (flow/eco1.tcl, flow/eco2.tcl are not yet in the repository), their sign-off runs, the hand-off views of a signed-off layout, and release 1.0.
+- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. Step by step on signoff-1's database, the chi-square flag added 76 cells and the near-wire update 217 against the limit of 150, both edits proved equivalent to the patched RTL, and a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
 - The timing ECO (`make eco`) stays a scripted stage for the last violations and has not been judged on a layout.
 
 ## Size
@@ -95,6 +95,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make pictures` | layout and congestion pictures of the final database |
 | `make handoff` | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner and the SDC of each mode, in build/handoff/base and build/handoff/eco2 (below) |
 | `make stage-area` | standard-cell area after each saved stage, with diodes, tree, hold and repair cells |
+| `make eco1`, `eco2` | the physical ECO stages on the base's and ECO 1's final databases (not yet run end to end) |
 | `make eco1-src`, `eco2-src` | copies of the RTL, model and testbench with the revisions' patches, in build/eco |
 | `make eco1-bench`, `eco2-bench`, `eco1-mutants`, `eco2-mutants` | the sign-off command's bench and mutants on those copies |
 | `make eco` | the timing ECO on the routed database, in build/flow/results/sky130hd/trf/eco, judged by `signoff run signoff/trf.toml -D variant=eco` |
