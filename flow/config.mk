@@ -111,6 +111,10 @@ export MAX_ROUTING_LAYER = met4
 export TRF_ROUTE_RESERVE = met1 0.35 met2 0.30 met3 0.10 met4 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
+# The repair at global route, the reroute after it and the antenna repair
+# run in the hook, so the flow's own steps for them are off.
+export SKIP_INCREMENTAL_REPAIR = 1
+export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export USE_FILL = 1

@@ -1,3 +1,31 @@
+# repair with global-route parasitics
+# The flow's own repair at this stage is followed by an incremental global
+# route, which ran for over 1 h 45 min without ending after 837 buffers
+# (route-4). The repair runs here instead, and the design is then routed
+# again from the start, which took minutes.
+proc report_route_timing {label} {
+  estimate_parasitics -global_routing
+  utl::info FLW 941 [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $label \
+    [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
+}
+
+report_route_timing "global route"
+repair_design_helper
+
+# Setup repair stalled at -1.446 ns after 3,000 iterations (route-5), so it
+# is bounded, and the stage's report is judged against the bar for
+# detailed routing.
+repair_timing_helper -max_iterations 1500
+report_route_timing "after repair, before routing again"
+
+detailed_placement
+check_placement -verbose
+
+log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
+  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+report_route_timing "routed again"
+
+# antennas
 # The SRAM pins carry an antenna gate area only in the run-time LEF, and
 # single diodes left some nets over the limit, so repair keeps a 30% margin.
 # Two rounds cleared all but 42 of 507 nets here. A third round's reroute
@@ -6,3 +34,6 @@
 repair_antennas -iterations 2 -ratio_margin 30
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
+report_route_timing "after antenna repair"
+
+write_guides $::env(RESULTS_DIR)/route.guide
