@@ -381,7 +381,7 @@ Clock tree
 
 The core clock root is at the south edge of the center column. Every SRAM clock pin in use is a sink of the balanced core tree. These are clk0 of all six macros and clk1 of the two hit banks. The clk0 pins of the t0 and r(t) banks lie on the edges toward the column, and the hit banks' clk1 pins 29 um from it. The clk0 pin of a hit bank faces the outer strip, 683 um from the column, so flow/pre_cts.tcl places a clock buffer (sky130_fd_sc_hd__clkbuf_4) in the strip beside the pin before the tree is built, and the tree builder balances that buffer as a sink. The same script moves each clock gate to the middle of the registers it drives, because placement leaves a gate near its enable logic, and the wire from there to its registers would set the gated branch's insertion delay.
 
-The tree builder builds the clock gates and the SRAM clock pins as a macro tree of their own, apart from the register tree, and balances the two trees by latency. A macro cluster size of 1, which would make every clock gate and every SRAM clock pin a sink of its own in that tree, crashed the tree builder (route-4), so CTS_ARGS in flow/config.mk keeps the default clustering. With it, route-2's tree joined up to four of them in clusters as wide as 1,366 um and evened out their arrivals with chains of delay buffers. The pin hit_bank0 clk1 shared a cluster with t0_bank1 clk0 behind five clkbuf_16 that added 1.13 ns and gave the latest arrival of the tree, and the clk0 pins of rt_bank0 and rt_bank1 ended 102 and 108 um from their drivers.
+The tree builder builds the clock gates and the SRAM clock pins as a macro tree of their own, apart from the register tree, and evens out each gated branch against the others by the mean arrival of its registers, with chains of delay buffers. On the first tree of run cts-3 these chains left the gates' CLK pins spread over 2.1 ns and the clk registers over 1.65 ns at ss, although no gate's own branch spread more than 0.12 ns. flow/clock_balance.tcl therefore removes the tree builder's delay buffers once the tree is built, places a clock buffer beside every SRAM clock pin that lies more than 90 um from its driver, and puts delay cells (clkbuf_2 and clkdlybuf4s15, s25 and s50) in front of the highest tree pins whose branches arrive early, until every clk register and SRAM clock pin arrives within 0.35 ns of the latest one at ss with the placement estimate (TRF_CLOCK_WINDOW). The repair after the tree widens the spread again, and the rest of the 0.5 ns is left for routed parasitics. A macro cluster size of 1 crashed the tree builder (route-4), so CTS_ARGS in flow/config.mk keeps the default clustering.
 
 ``make clock-report`` (flow/report.mk) measures the tree on the final database with extracted parasitics, at ss, tt and ff, and fails on a miss at any corner:
 
@@ -396,7 +396,7 @@ insertion delay, and its spread by clock gate               ss, tt, ff  reported
 
 The report reads the late arrival of the rising edge at each pin (arrival_max_rise) under the constraints that the flow wrote with the database. These carry the derates of the functional constraints, so every cell and net of the clock path is taken at its late derate of 1.05, and the measured spread is 5% above the spread of nominal arrivals. It is not the launch-to-capture skew of a timed path under on-chip variation, which takes the launch path late and the capture path early and credits their common path. Between two sinks with latencies L1 and L2 and a common path C, that skew exceeds the nominal difference by 0.05 (L1 + L2 - 2C). For the two extreme sinks of route-2's tree, with nominal latencies of 4.67 and 3.48 ns at ss and C = 1.47 ns, this is 0.26 ns. The measured set also leaves out the CLK pins of the clock gates, whose enable paths are timed. Sign-off's setup and hold checks include the skew with on-chip variation on every timed path.
 
-The target is not met yet. The tree of route-2 spread the register arrivals at ss over 1.25 ns with the placement estimate, and other options of the tree builder did not narrow it (run cts-2).
+With the placement estimate the balanced tree meets the clk targets (0.369 ns at ss, 0.132 ns of pin slew at tt, every SRAM pin within 49 um of its driver, run cts-3). No balanced tree has been routed, so the figures with extracted parasitics are open. link_clk misses the slew target at tt (0.166 ns at link_reset_sync/reset_stage2), because one of its leaf nets runs 650 um from its clkbuf_16 near the FIFO's read side to the link reset synchronizer.
 
 Power grid and routing
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -99,6 +99,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets
 export PRE_CTS_TCL = flow/pre_cts.tcl
 export POST_CTS_TCL = flow/post_cts.tcl
+# flow/clock_balance.tcl brings every clk register and SRAM clock pin within
+# TRF_CLOCK_WINDOW (ns, ss, placement parasitics) of the latest one. The rest
+# of the specification's 0.5 ns is left for the change from placement
+# estimates to routed parasitics. An SRAM clock pin farther than
+# TRF_SRAM_CLOCK_DISTANCE (um) from its driver gets a buffer beside it.
+export TRF_CLOCK_WINDOW = 0.35
+export TRF_SRAM_CLOCK_DISTANCE = 90
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing

@@ -1,3 +1,5 @@
+source flow/clock_balance.tcl
+
 # Port budgets count from the mean clock arrival at the registers, which is
 # known only once the tree is built, so the constraints are read again before
 # timing repair.
