@@ -146,3 +146,23 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - 763,007 placed
      - route-4.rst
+   * - route-5
+     - d09859a with the global-route hook of this session, placement as route-4
+     - global route converged, repair at global route stalled and stopped
+     - -2.240 (global route)
+     - -672.4 (global route)
+     - -0.147 (global route)
+     - 0
+     - not run
+     - not measured
+     - route-5.rst
+   * - cts-3
+     - tree step flow/clock_balance.tcl, placement as route-5
+     - tree with timing repair
+     - -0.492 (tree)
+     - -26.8 (tree)
+     - +0.123 (tree)
+     - not run
+     - not run
+     - not measured
+     - cts-3.rst
