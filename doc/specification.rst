@@ -403,7 +403,7 @@ Power grid and routing
 
 The power grid has met4 straps of 1.6 um at a pitch of 54.28 um for each net, with VGND halfway between VPWR straps. The chip's met5 grid is taken as 3.2 um straps at a pitch of 180 um, VPWR at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates. The feed points for the IR-drop run are the via4 crossings of those straps with the block's met4 straps (``scripts/feed_points.tcl``). The block's position on the chip must keep that phase, as the integration notes state (section Power).
 
-Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. Global routing keeps reserves of 0.45 on met1, 0.35 on met2 and 0.10 on met3 and met4 (TRF_ROUTE_RESERVE in flow/config.mk).
+Signals route on met1 to met4. The supply grid is met1 rails and met4 straps. The SRAM supply rings are reachable only from above, so short met5 straps over each macro, on the chip's met5 pitch and offset, join each ring to the met4 straps beside the macro. The chip's met5 grid lands on the block's met4 straps elsewhere. For static IR drop the block is fed at the via4 points where the chip's met5 straps cross the block's met4 straps, and each SRAM adds 6 mW when active. The block's drop limit is 3% of each rail, its share of the chip's budget. Global routing keeps reserves of 0.35 on met1, 0.30 on met2 and 0.10 on met3 and met4 (TRF_ROUTE_RESERVE in flow/config.mk). The plan's 0.45 and 0.35 left overflow in three placements (runs route-2 to route-4).
 
 Later revisions
 ---------------
@@ -428,3 +428,5 @@ Revision     New flops                                       Flops  New cells
 trf_eco1     near_radius, near_var, their flag, E3 result    34     about 115
 trf_eco2     chi2_limit, its flag, quality bit, FIFO column  18     about 65
 ===========  ==============================================  =====  =========
+
+On the tree database of run route-5 the edit script (scripts/eco_patch.py) adds 108 cells for trf_eco1, 34 of them flops, and 69 more for trf_eco2. The patch names r_a and r_b, which the E3 registers already take, so the new select reads existing nets. The near-wire comparison sits behind the radius multiply-add, whose registers keep only about 0.1 ns of slack at ss, and with placement estimates the edited design misses setup by 9.15 ns at e3_near_wire. A repair of the whole edited design (beyond the 300-cell limit) left it at -2.07 ns, so the comparison in E2 does not meet timing as specified.

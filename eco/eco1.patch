@@ -192,7 +192,7 @@ index 1b9c359..6ab7a9a 100644
 +
  endmodule
 diff --git a/rtl/trf_engine.sv b/rtl/trf_engine.sv
-index def9e7b..fe72eb9 100644
+index def9e7b..fef4cd8 100644
 --- a/rtl/trf_engine.sv
 +++ b/rtl/trf_engine.sv
 @@ -7,6 +7,9 @@ module trf_engine (
@@ -205,23 +205,27 @@ index def9e7b..fe72eb9 100644
  
    input  logic        issue_valid,
    input  logic [3:0]  issue_context,
-@@ -249,6 +252,15 @@ module trf_engine (
+@@ -249,6 +252,19 @@ module trf_engine (
  
    assign wire_minus_x = 23'(e2_wire) - 23'(e2_x_pred);
  
 +  // near-wire test on the time-interpolated radius of the nearer angle bin
++  logic signed [17:0] radius_a;
++  logic signed [17:0] radius_b;
 +  logic               upper_half;
 +  logic signed [17:0] radius_nearer;
 +  logic               near_wire;
 +
++  assign radius_a = e2_angle_odd ? radius_odd_sum[22:5] : radius_even_sum[22:5];
++  assign radius_b = e2_angle_odd ? radius_even_sum[22:5] : radius_odd_sum[22:5];
 +  assign upper_half = e2_angle_fraction[9] | e2_angle_fraction[8];
-+  assign radius_nearer = (e2_angle_odd ^ upper_half) ? radius_odd_sum[22:5] : radius_even_sum[22:5];
++  assign radius_nearer = upper_half ? radius_b : radius_a;
 +  assign near_wire = cfg_near_enable && (radius_nearer < 18'(signed'({2'b00, cfg_near_radius})));
 +
    // e3 registers
    logic               e3_valid;
    logic        [3:0]  e3_context;
-@@ -267,6 +279,7 @@ module trf_engine (
+@@ -267,6 +283,7 @@ module trf_engine (
    logic        [9:0]  e3_angle_fraction;
    logic        [14:0] e3_secant_excess;
    logic signed [22:0] e3_wire_minus_x;
@@ -229,7 +233,14 @@ index def9e7b..fe72eb9 100644
  
    always_ff @(posedge clk or negedge rst_n) begin
      if (!rst_n) begin
-@@ -293,6 +306,7 @@ module trf_engine (
+@@ -288,11 +305,12 @@ module trf_engine (
+     e3_chi2 <= e2_chi2;
+     e3_floor <= e2_floor;
+     e3_var_pred <= var_pred;
+-    e3_radius_a <= e2_angle_odd ? radius_odd_sum[22:5] : radius_even_sum[22:5];
+-    e3_radius_b <= e2_angle_odd ? radius_even_sum[22:5] : radius_odd_sum[22:5];
++    e3_radius_a <= radius_a;
++    e3_radius_b <= radius_b;
      e3_angle_fraction <= e2_angle_fraction;
      e3_secant_excess <= e2_secant_excess + 15'(secant_product[22:14]);
      e3_wire_minus_x <= wire_minus_x;
@@ -237,7 +248,7 @@ index def9e7b..fe72eb9 100644
    end
  
    // e3: radius in angle, innovation variance
-@@ -300,6 +314,7 @@ module trf_engine (
+@@ -300,6 +318,7 @@ module trf_engine (
    logic signed [28:0] radius_sum;
    logic signed [19:0] radius_interpolated;
    logic        [15:0] radius;
@@ -245,7 +256,7 @@ index def9e7b..fe72eb9 100644
    logic        [24:0] innovation_sum;
    logic        [24:0] innovation_var;
  
-@@ -307,8 +322,9 @@ module trf_engine (
+@@ -307,8 +326,9 @@ module trf_engine (
    assign radius_sum = 29'(signed'({e3_radius_a, 9'd0})) + 29'(radius_difference) * 29'(signed'({1'b0, e3_angle_fraction}));
    assign radius_interpolated = radius_sum[28:9];
  
@@ -256,7 +267,7 @@ index def9e7b..fe72eb9 100644
        radius = 16'd0;
      end else if (radius_interpolated > 20'sd65535) begin
        radius = 16'hFFFF;
-@@ -317,7 +333,9 @@ module trf_engine (
+@@ -317,7 +337,9 @@ module trf_engine (
      end
    end
  
@@ -267,7 +278,7 @@ index def9e7b..fe72eb9 100644
    assign innovation_var = (innovation_sum == 25'd0) ? 25'd1 : innovation_sum;
  
    // e4 registers
-@@ -357,7 +375,7 @@ module trf_engine (
+@@ -357,7 +379,7 @@ module trf_engine (
      e4_c11_pred <= e3_c11_pred;
      e4_chi2 <= e3_chi2;
      e4_floor <= e3_floor;
@@ -314,10 +325,10 @@ index 7e00850..97dd1d2 100644
        stim[index] = {OP_END, 92'd0};
      for (int index = 0; index < RECORD_LIMIT; index++) begin
 diff --git a/tests/gen_cases.py b/tests/gen_cases.py
-index a0316e7..5eb8e22 100755
+index d498d0d..0015c1c 100755
 --- a/tests/gen_cases.py
 +++ b/tests/gen_cases.py
-@@ -220,6 +220,29 @@ class CountingBlock(model.Block):
+@@ -234,6 +234,29 @@ class CountingBlock(model.Block):
              self.created.append(self.records[sequence])
  
  
@@ -347,7 +358,7 @@ index a0316e7..5eb8e22 100755
  
  def field(record, low, width, signed=False):
      value = (record >> low) & ((1 << width) - 1)
-@@ -732,8 +755,171 @@ def resets_both():
+@@ -765,8 +788,197 @@ def resets_both():
      return run
  
  
@@ -510,6 +521,32 @@ index a0316e7..5eb8e22 100755
 +        run.send(model.register_packet(0x89, [NEAR_RADIUS]))
 +        for _ in range(6):
 +            run.send(run.track(rng.randint(1, 32)))
++
++    # for each bit, a limit that first differs from the smallest radius of a track at that bit,
++    # so that the comparison is decided at every bit once
++    covered = set()
++    for _ in range(60):
++        packet = run.track(24, slope=rng.uniform(-0.9, 0.9))
++        _, updates = probe(run, packet, near_enable=False)
++        index = min(range(len(updates)), key=lambda number: updates[number]["radius_nearer"])
++        value = updates[index]["radius_nearer"]
++        if value < 0:
++            continue
++        for bit in sorted(set(range(16)) - covered):
++            if value >> bit & 1:
++                continue
++            limit = (value | 1 << bit) & ~((1 << bit) - 1)
++            record, traced = probe(run, packet, near_radius=limit)
++            assert traced[index]["near_wire"]
++            if record == probe(run, packet, near_radius=value)[0]:
++                continue
++            run.send(model.register_packet(0x89, [junk(limit)]))
++            run.send(packet)
++            covered.add(bit)
++            break
++        if len(covered) == 16:
++            break
++    assert len(covered) == 16, covered
 +    run.end()
 +    return run
 +

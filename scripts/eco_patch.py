@@ -6,10 +6,12 @@ patched copy's. Both are simulated from the same random values of the ports,
 registers and macro outputs that they share, so that a net of one can be found
 in the other by its values. Register, port and macro inputs whose values differ
 are the changed points. Each is mended by moving the loads of a start register's
-output to a patched net where that mends it alone, and otherwise by copying the
-patched driver cone down to nets that the start netlist already has. The edits
-are written as a Tcl file that flow/eco1.tcl and flow/eco2.tcl source, and is
-generated, never edited.
+output to a patched net where that mends it alone, then by moving the loads of a
+gate output that several points share to a cheap patched net or to a new gate of
+it and a new register's output, and otherwise by copying the patched driver cone
+down to nets that the start netlist already has. The copied gates are mapped
+again as one block. The edits are written as a Tcl file that flow/eco1.tcl and
+flow/eco2.tcl source, and is generated, never edited.
 """
 
 import argparse
@@ -20,13 +22,22 @@ import heapq
 import random
 import re
 import sys
-from collections import defaultdict
+from collections import ChainMap, defaultdict
 
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 # a net that is 1 (or 0) in fewer patterns than this is matched by name only
 SPARSE = PATTERNS // 64
 SCAN_PINS = {"SCD", "SCE"}
+# gate outputs whose loads may move: levels searched in front of a changed point,
+# cells that a new driver may cost, and cells that a trial move may change
+GATE_DEPTH = 3
+GATE_COST = 3
+GATE_FANOUT = 3000
+GATE_FORMS = (("sky130_fd_sc_hd__and2_1", "A", "B", lambda net, select: net & select),
+              ("sky130_fd_sc_hd__and2b_1", "B", "A_N", lambda net, select: net & ~select),
+              ("sky130_fd_sc_hd__or2_1", "A", "B", lambda net, select: net | select),
+              ("sky130_fd_sc_hd__or2b_1", "A", "B_N", lambda net, select: net | ~select))
 
 
 def read_liberty(path):
@@ -412,6 +423,8 @@ class Patch:
         print(f"{self.label}: {len(new_registers)} new sequential cells, {len(changed)} changed points")
         substitutions = self.substitute(changed, start_points)
         changed, _, start_points = self.changed_points()
+        substitutions += self.substitute_gates(changed, start_points)
+        changed, _, start_points = self.changed_points()
         print(f"{self.label}: {len(substitutions)} load moves, {len(changed)} points left for cone copies")
         return self.copy(changed, new_registers, substitutions, start_points)
 
@@ -512,6 +525,133 @@ class Patch:
         self.moves = accepted
         return accepted
 
+    def substitute_gates(self, changed, start_points):
+        """Loads of a gate output in front of the changed points moved to a patched net that costs
+        fewer cells than the points it mends, such as a shared clear term of a register group."""
+        self.made = {}
+        self.gated = []
+        patched_nets = {}
+        for point in changed:
+            if point[0] == "port":
+                patched_nets[point] = point[1]
+            else:
+                patched_nets[point] = self.patched.insts[point[0]][1][point[1]]
+
+        # patched nets behind the points that no start net equals, cheapest first
+        candidates = {}
+        for point, net in patched_nets.items():
+            frontier = [self.patched.resolve(net)]
+            for _ in range(GATE_DEPTH):
+                reached = []
+                for current in frontier:
+                    driver = self.patched.drivers.get(current)
+                    if driver is None:
+                        continue
+                    master, pins = self.patched.insts[driver[0]]
+                    if self.library[master]["kind"] != "comb":
+                        continue
+                    for pin in self.library[master]["inputs"]:
+                        if pin in pins:
+                            other = self.patched.resolve(pins[pin])
+                            if other not in candidates and constant(other) is None and not self.match(other):
+                                candidates[other] = self.cone_cost(other)
+                                reached.append(other)
+                frontier = reached
+        ranked = sorted((cost, net) for net, cost in candidates.items() if cost <= GATE_COST)
+        ranked = [(cost, net, None) for cost, net in ranked]
+
+        # a two-input gate of the start net and a new register's output or a cheap patched net
+        selects = []
+        for name, (master, pins) in self.patched.insts.items():
+            if name not in self.start.insts and self.library[master]["kind"] == "ff":
+                selects += [(0, pins[pin]) for pin in self.library[master]["outputs"] if pin in pins]
+        selects += [(cost, net) for cost, net, _ in ranked if cost <= 1]
+        for cost, select in selects:
+            for form in GATE_FORMS:
+                ranked.append((cost + 1, select, form))
+        ranked.sort(key=lambda item: item[0])
+
+        # start gate outputs behind the points, nearest first
+        nets = []
+        for point in changed:
+            frontier = [self.start.resolve(start_points[point])]
+            for _ in range(GATE_DEPTH):
+                reached = []
+                for current in frontier:
+                    driver = self.start.drivers.get(current)
+                    if driver is None or current in nets or current in self.dirty or current in self.moved:
+                        continue
+                    master, pins = self.start.insts[driver[0]]
+                    if self.library[master]["kind"] != "comb":
+                        continue
+                    nets.append(current)
+                    inputs = [self.start.resolve(pins[pin]) for pin in self.library[master]["inputs"] if pin in pins]
+                    # buffers of the placed netlist take no level
+                    if self.library[master]["outputs"].get("X") in ("A", "(A)"):
+                        frontier.extend(inputs)
+                    else:
+                        reached.extend(inputs)
+                frontier = reached
+
+        points_of = defaultdict(list)
+        for key, net in start_points.items():
+            if key[0] in self.patched.insts or key[0] == "port":
+                points_of[self.start.resolve(net)].append(key)
+                if key[0] != "port" and self.start.insts[key[0]][0].startswith("sky130_fd_sc_hd__sedf"):
+                    points_of[self.start.resolve(self.start.insts[key[0]][1]["DE"])].append(key)
+        accepted = []
+        built = set()
+
+        # the move that mends the most points for its cells, until none gains
+        while True:
+            best = None
+            for net in nets:
+                if net in self.dirty or net in self.moved:
+                    continue
+                order = self.fanout_order(net)
+                if len(order) > GATE_FANOUT:
+                    continue
+                reached = {net} | {self.start.insts[name][1][output] for name in order
+                                   for output in self.library[self.start.insts[name][0]]["outputs"]
+                                   if output in self.start.insts[name][1]}
+                keys = {key for item in reached for key in points_of.get(self.start.resolve(item), [])}
+                if not keys:
+                    continue
+                before = {key for key in keys if self.point_equal(key, start_points, self.start_values, self.moved)}
+                for cost, candidate, form in ranked:
+                    if not form and candidate in built:
+                        cost = 0
+                    value = self.patched_values.get(self.patched.resolve(candidate))
+                    if value is None:
+                        continue
+                    if form:
+                        value = form[3](self.start_values[net], value) & MASK
+                    trial = ChainMap({}, self.start_values)
+                    moved = dict(self.moved)
+                    moved[net] = value
+                    for name in order:
+                        evaluate(self.start, self.functions, name, trial, moved)
+                    after = {key for key in keys if self.point_equal(key, start_points, trial, moved)}
+                    gain = len(after) - len(before) - cost
+                    if before <= after and gain > 0 and (best is None or gain > best[0]):
+                        best = (gain, net, candidate, form, cost, len(after) - len(before), trial, moved, reached)
+            if best is None:
+                break
+            gain, net, candidate, form, cost, mended, trial, moved, reached = best
+            if form:
+                self.gated.append((net, form, candidate))
+            else:
+                accepted.append((net, candidate))
+                built.add(candidate)
+            self.dirty |= reached - {net}
+            self.start_values.update(trial.maps[0])
+            self.moved = moved
+            self.index_start()
+            print(f"{self.label}: loads of {net} move to {form[0] + ' of it and ' if form else ''}"
+                  f"the patched net {candidate}, {mended} points mended for {cost} cells")
+        self.moves += accepted
+        return accepted
+
     def point_equal(self, key, start_points, values, moved):
         if key[0] == "port":
             patched_net = key[1]
@@ -536,10 +676,6 @@ class Patch:
         self.port_drivers = []
         moved_nets = {candidate for _, candidate in substitutions}
         self.cost = []
-        for register in new_registers:
-            before = len(self.cells)
-            self.register(register)
-            self.cost.append((len(self.cells) - before, register))
         for point in changed:
             before = len(self.cells)
             self.cost.append((0, point))
@@ -550,7 +686,22 @@ class Patch:
                 master, pins = self.patched.insts[point[0]]
                 self.rewires.append((point[0], point[1], self.net(pins[point[1]], hint=start_points[point])))
             self.cost[-1] = (len(self.cells) - before, point)
+        before = len(self.cells)
         moves = [(net, self.net(candidate, force=True)) for net, candidate in substitutions]
+        for net, form, select in self.gated:
+            master, first_pin, select_pin, _ = form
+            scope = net.rsplit("/", 1)[0] + "/" if "/" in net else ""
+            output = ("new", self.fresh(f"{scope}eco_net_"))
+            self.cells.append([self.fresh(f"{scope}eco_cell_"), master,
+                               {first_pin: ("existing", [net]), select_pin: self.net(select), "X": output}, "comb"])
+            moves.append((net, output))
+        self.cost.append((len(self.cells) - before, "the load moves and the logic they read"))
+
+        # new registers that no edit reads, such as flops that the start database lost as constants
+        built = {cell[0] for cell in self.cells if cell[3] == "register"}
+        unread = [name for name in new_registers if name not in built]
+        if unread:
+            print(f"{self.label}: {len(unread)} new sequential cells are needed by no edit and left out: {' '.join(unread)}")
         self.moves_made = moves
         return moves, moved_nets
 
@@ -873,7 +1024,14 @@ class Patch:
 
 DONT_USE = ["*probe*", "*lpflow*", "*clkbuf*", "*clkinv*", "*dlygate*", "*dlymetal*", "*clkdlybuf*",
             "*sdf*", "*sedf*", "*edf*", "*df*", "*dl*", "*conb*", "*buf_16", "*mux4*", "*_0"]
-AREA_SCRIPT = "strash; dch -f; amap; topo"
+# ABC scripts for the copied gates, tried in turn
+AREA_SCRIPTS = [
+    "strash; dch -f; amap; topo",
+    "strash; dc2; dch -f; amap; topo",
+    "strash; &get -n; &dch -f; &nf -R 1000; &put; topo",
+    "strash; dc2; &get -n; &dch -f; &nf -R 1000; &put; topo",
+    "strash; &get -n; &st; &synch2; &nf -R 1000; &put; topo",
+]
 
 
 def expression(function, pins, names):
@@ -921,21 +1079,9 @@ def resynthesize(patch, liberty, folder):
                 lines.append(f"  assign {names[pins[pin]]} = {expression(function, pins, names)};")
     lines.append("endmodule")
     source = os.path.join(folder, f"{patch.label}_copied.v")
-    mapped = os.path.join(folder, f"{patch.label}_mapped.v")
-    script = os.path.join(folder, f"{patch.label}_area.abc")
     open(source, "w").write("\n".join(lines) + "\n")
-    open(script, "w").write(AREA_SCRIPT.replace("; ", "\n") + "\n")
-    dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
-    commands = (f"read_verilog {source}; synth -flatten -top eco -noabc; "
-                f"abc -liberty {liberty} {dont_use} -script {script}; opt_clean -purge; write_verilog -noattr {mapped}")
-    result = subprocess.run(["yosys", "-q", "-p", commands], capture_output=True, text=True)
-    if result.returncode != 0 or not os.path.exists(mapped):
-        print(f"{patch.label}: area mapping failed, the copied gates stay\n{result.stderr[-2000:]}")
-        return
-    remapped = Netlist(mapped, patch.library)
-    reverse = {name: item for item, name in names.items()}
 
-    # check by simulation
+    # values of the copied gates
     values = {}
     for item, reference in inputs.items():
         values[names[item]] = patch.reference_value(reference)
@@ -959,15 +1105,37 @@ def resynthesize(patch, liberty, folder):
             print(f"{patch.label}: copied gates form a loop at {cell[0]} {cell[1]} {missing}, the copied gates stay")
             return
         pending = [cell for cell in pending if cell not in progress]
-    new, remapped_order = simulate_block(remapped, patch, values)
-    for item in outputs:
-        name = names[item]
-        if new.get(remapped.resolve(name), new.get(name)) != old[name]:
-            print(f"{patch.label}: area mapping differs at {name}, the copied gates stay")
-            return
+
+    # each script maps the block, and the smallest result that simulates equal is kept
+    dont_use = " ".join(f"-dont_use {pattern}" for pattern in DONT_USE)
+    remapped = None
+    for number, area_script in enumerate(AREA_SCRIPTS):
+        mapped = os.path.join(folder, f"{patch.label}_mapped_{number}.v")
+        script = os.path.join(folder, f"{patch.label}_area_{number}.abc")
+        open(script, "w").write(area_script.replace("; ", "\n") + "\n")
+        commands = (f"read_verilog {source}; synth -flatten -top eco -noabc; "
+                    f"abc -liberty {liberty} {dont_use} -script {script}; opt_clean -purge; write_verilog -noattr {mapped}")
+        result = subprocess.run(["yosys", "-q", "-p", commands], capture_output=True, text=True)
+        if result.returncode != 0 or not os.path.exists(mapped):
+            print(f"{patch.label}: area mapping {number} failed\n{result.stderr[-2000:]}")
+            continue
+        trial = Netlist(mapped, patch.library)
+        new, _ = simulate_block(trial, patch, values)
+        differs = [names[item] for item in outputs
+                   if new.get(trial.resolve(names[item]), new.get(names[item])) != old[names[item]]]
+        if differs:
+            print(f"{patch.label}: area mapping {number} differs at {differs[0]}")
+            continue
+        print(f"{patch.label}: area mapping {number} gives {len(trial.insts)} cells ({area_script})")
+        if remapped is None or len(trial.insts) < len(remapped.insts):
+            remapped = trial
+    if remapped is None:
+        print(f"{patch.label}: no area mapping simulates equal, the copied gates stay")
+        return
     if len(remapped.insts) >= len(comb):
         print(f"{patch.label}: area mapping gives {len(remapped.insts)} cells for {len(comb)}, the copied gates stay")
         return
+    reverse = {name: item for item, name in names.items()}
 
     # swap the block
     internal = {}
@@ -983,16 +1151,26 @@ def resynthesize(patch, liberty, folder):
     for name, (master, pins) in remapped.insts.items():
         connections = {pin: reference_of(net) for pin, net in pins.items()}
         cells.append([patch.fresh("eco_cell_"), master, connections, "comb"])
+    same = {}
     for item, reference in outputs.items():
         source = remapped.resolve(names[item])
         if source != names[item] or remapped.drivers.get(names[item]) is None:
-            # an output that is only another signal or a constant gets a buffer of its own
+            # an output equal to a new net is read from that net, and one that is a
+            # constant or an existing net gets a cell of its own
             if constant(source) is not None:
                 cells.append([patch.fresh("eco_cell_"), "sky130_fd_sc_hd__conb_1",
                               {"HI" if source.endswith("1") else "LO": reference}, "comb"])
+            elif reference_of(source)[0] == "new":
+                same[key(reference)] = reference_of(source)
             else:
                 cells.append([patch.fresh("eco_cell_"), "sky130_fd_sc_hd__buf_1",
                               {"A": reference_of(source), "X": reference}, "comb"])
+    follow = lambda reference: same.get(key(reference), reference)
+    for cell in cells:
+        cell[2] = {pin: follow(reference) for pin, reference in cell[2].items()}
+    patch.rewires[:] = [(inst, pin, follow(reference)) for inst, pin, reference in patch.rewires]
+    patch.port_drivers[:] = [(port, follow(reference)) for port, reference in patch.port_drivers]
+    patch.moves_made[:] = [(net, follow(reference)) for net, reference in patch.moves_made]
     print(f"{patch.label}: area mapping gives {len(cells) - len(patch.cells) + len(comb)} cells for {len(comb)}")
     patch.cells = cells
 

@@ -67,7 +67,7 @@ Open:
 - The clock tree's skew, clock pin slew and SRAM pin distances against the clock report's targets (cts-2, route-4). The skew lies between the sub-trees of the 140 clock gates and the register tree, which the tree builder balances only by mean latency.
 - The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
 - Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
-- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. Step by step on signoff-1's database, the chi-square flag added 76 cells and the near-wire update 217 against the limit of 150, both edits proved equivalent to the patched RTL, and a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
+- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
 - The timing ECO (`make eco`) stays a scripted stage for the last violations and has not been judged on a layout.
 
 ## Size
