@@ -61,6 +61,53 @@ foreach pin [all_registers -clock $clock -clock_pins] {
 mark_clock_nets *sram_clock*
 estimate_parasitics -placement
 
+# far loads of the link clock
+# Two leaf nets of link_clk ran from a buffer by the FIFO's read side to the
+# link reset synchronizer, 640 um away, and missed the pin slew target at tt
+# (cts-3). Loads farther than TRF_LINK_CLOCK_REACH from their driver are
+# grouped where they lie, and each group gets a clock buffer of its own.
+set far_loads {}
+foreach pin [all_registers -clock [get_clocks link_clk] -clock_pins] {
+  set net [get_nets -quiet -of_objects $pin]
+  set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+  if {$driver eq ""} {
+    continue
+  }
+  lassign [pin_location $pin] pin_x pin_y
+  lassign [pin_location $driver] driver_x driver_y
+  if {abs($pin_x - $driver_x) + abs($pin_y - $driver_y) > $::env(TRF_LINK_CLOCK_REACH)} {
+    dict lappend far_loads [get_full_name $net] [list $pin_x $pin_y $pin]
+  }
+}
+dict for {net loads} $far_loads {
+  set groups {}
+  foreach load [lsort -real -index 0 $loads] {
+    lassign $load pin_x pin_y pin
+    if {[llength $groups] > 0 && $pin_x - [lindex $groups end 0] < 100} {
+      lset groups end 1 [concat [lindex $groups end 1] [list $load]]
+    } else {
+      lappend groups [list $pin_x [list $load]]
+    }
+  }
+  foreach group $groups {
+    set pins {}
+    set sum_x 0
+    set sum_y 0
+    foreach load [lindex $group 1] {
+      lassign $load pin_x pin_y pin
+      lappend pins $pin
+      set sum_x [expr {$sum_x + $pin_x}]
+      set sum_y [expr {$sum_y + $pin_y}]
+    }
+    set location [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
+    insert_buffer -buffer_cell sky130_fd_sc_hd__clkbuf_8 -load_pins $pins -location $location \
+      -buffer_name link_clock -net_name link_clock
+    utl::info FLW 965 [format "%d link_clk loads of %s buffered at %.1f %.1f" [llength $pins] $net {*}$location]
+  }
+}
+mark_clock_nets *link_clock*
+estimate_parasitics -placement
+
 # early branches
 # Every clk register and SRAM clock pin must arrive at ss within
 # TRF_CLOCK_WINDOW of the latest one. A delay buffer goes in front of the

@@ -106,6 +106,9 @@ export POST_CTS_TCL = flow/post_cts.tcl
 # TRF_SRAM_CLOCK_DISTANCE (um) from its driver gets a buffer beside it.
 export TRF_CLOCK_WINDOW = 0.35
 export TRF_SRAM_CLOCK_DISTANCE = 90
+# link_clk loads farther than TRF_LINK_CLOCK_REACH (um) from their leaf
+# buffer get a buffer of their own.
+export TRF_LINK_CLOCK_REACH = 200
 export HOLD_SLACK_MARGIN = 0.15
 
 # routing
