@@ -147,7 +147,7 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 763,007 placed
      - route-4.rst
    * - route-5
-     - d09859a with the global-route hook of this session, placement as route-4
+     - d09859a with the hook of e22be07 before its iteration bound
      - global route converged, repair at global route stalled and stopped
      - -2.240 (global route)
      - -672.4 (global route)

@@ -15,7 +15,7 @@ With global-route parasitics setup read far worse than after the tree::
 
     [INFO FLW-0940] global route: setup WNS -2.240 ns, TNS -672.42 ns, hold WNS -0.147 ns
 
-(The message number is FLW 941 since, because route_detours.tcl uses 940.) The slew and capacitance repair put in 837 buffers and resized 785 cells (893 slew and 183 capacitance misses, 360 s). The setup repair then worked on 1,372 endpoints and reached -1.446 ns after about 470 iterations, where it stayed for the next 2,500 (TNS from -672 to -434 ns in 18 minutes), so the run was stopped. The hook now bounds that repair to 1,500 iterations.
+The hook reports under FLW 941 now, since route_detours.tcl uses 940. The slew and capacitance repair put in 837 buffers and resized 785 cells (893 slew and 183 capacitance misses, 360 s). The setup repair then worked on 1,372 endpoints and reached -1.446 ns after about 470 iterations, where it stayed for the next 2,500 (TNS from -672 to -434 ns in 18 minutes), so the run was stopped. The hook now bounds that repair to 1,500 iterations.
 
 A global route of the same tree database, saved for diagnosis, shows where the 1.8 ns come from. The worst path, engine/e3_radius_a[3] to engine/e4_radius[9], has 48 stages, most of them nand2_1, nor2_1 and inv_1:
 
