@@ -166,3 +166,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - cts-3.rst
+   * - route-6
+     - 626885c, tree of cts-3
+     - global route converged; after the repair at global route, 289 overflow
+     - -2.240 (global route), -1.707 after repair
+     - -391.3 (global route)
+     - -0.324 (global route), -0.226 after repair
+     - 0, then 289
+     - not run
+     - not measured
+     - route-6.rst
