@@ -163,7 +163,7 @@ pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
 	test -s $(FLOW_BUILD)/pictures/layout.png && test -s $(FLOW_BUILD)/pictures/congestion.png
 
 # diagnostics
-.PHONY: feed-points stage-slack route-detours stage-area
+.PHONY: feed-points stage-slack route-detours stage-area parasitics-compare
 
 # nets whose global route runs far beyond their pins' span
 DETOUR_ODB ?= $(FLOW_RESULTS)/5_1_grt.odb
@@ -171,6 +171,16 @@ route-detours: scripts/route_detours.tcl
 	TRF_DETOUR_ODB=$(DETOUR_ODB) TRF_DETOUR_UM=200 TRF_DETOUR_REPORT=$(FLOW_BUILD)/route_detours.txt \
 	    openroad -no_init -exit -log $(FLOW_BUILD)/route_detours.log scripts/route_detours.tcl
 	head -11 $(FLOW_BUILD)/route_detours.txt
+
+# wire capacitance by net span: placement and global-route estimates against
+# extraction with the kit's nominal rules
+COMPARE_STAGE ?= 5_route
+parasitics-compare: scripts/parasitics_compare.tcl scripts/parasitics_bins.py
+	mkdir -p $(FLOW_BUILD)/parasitics
+	$(FLOW_ORFS) run RUN_SCRIPT=scripts/parasitics_compare.tcl RUN_LOG_NAME_STEM=parasitics_compare \
+	    TRF_COMPARE_ODB=$(COMPARE_STAGE).odb TRF_COMPARE_SDC=$(COMPARE_STAGE).sdc \
+	    TRF_COMPARE_RULES=$(FLOW_RCX).nom.calibre TRF_COMPARE_DIR=$(abspath $(FLOW_BUILD)/parasitics)
+	python3 scripts/parasitics_bins.py $(FLOW_BUILD)/parasitics/caps.txt $(FLOW_BUILD)/parasitics/extracted.spef
 
 # standard-cell area after each saved stage
 AREA_STAGES ?= 1_synth 2_floorplan 3_3_place_gp 3_5_place_dp 3_place 4_cts 5_1_grt 5_route 6_final

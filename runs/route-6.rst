@@ -29,6 +29,18 @@ setup WNS after the repair                  -1.446, stopped  -1.707
 overflow after the repair                   not reached      289 (GRT-0116)
 ==========================================  ===============  =================
 
-Cause. The paths that the repair cannot close are 48 to 60 stages of size-1 gates in the engine, where each net is a few um long. Global routing works on 6.9 um gcells, and the parasitics estimated from it run each net from gcell center to gcell center. A net whose pins lie 2.4 um apart on either side of a gcell edge (engine/_049672_, pins at y 1,082.8 and 1,083.6 um against an edge at 1,083.3 um) is estimated as a full gcell hop on met2 with its vias, and that is the 2 to 5 fF per net that route-5 found on the worst path. The setup repair answers it by sizing up hundreds of gates and adding buffers in the center column, which had no routing room left for them. How far the estimate at global route lies from the extracted parasitics of a detailed route is not measured on this design, and that figure decides whether the bar's setup figure can be read from global-route parasitics here.
+Cause. The paths that the repair cannot close are 48 to 60 stages of size-1 gates in the engine, where each net is a few um long. Global routing works on 6.9 um gcells, and the parasitics estimated from it run each net from gcell center to gcell center. A net whose pins lie 2.4 um apart on either side of a gcell edge (engine/_049672_, pins at y 1,082.8 and 1,083.6 um against an edge at 1,083.3 um) is estimated as a full gcell hop on met2 with its vias, and that is the 2 to 5 fF per net that route-5 found on the worst path. The setup repair answers it by sizing up hundreds of gates and adding buffers in the center column, which had no routing room left for them. How far the estimate at global route lies from the extracted parasitics of a detailed route is not measured on this design (see the calibration below), and that figure decides whether the bar's setup figure can be read from global-route parasitics here.
+
+Calibration. The flow's own example design on this machine (gcd in $FLOW_HOME/designs/sky130hd, 445 signal nets, routed by the flow's stock recipe at 4 threads) was compared net by net with the new scripts/parasitics_compare.tcl and scripts/parasitics_bins.py (``make parasitics-compare`` runs them on this design's routed database). Its routed database was loaded, the wire capacitance of each net read with placement estimates and with global-route estimates, and the design extracted with the kit's nominal rules::
+
+    span (um)     nets  placement  global route  extracted  (mean wire capacitance, fF)
+    0 to 5           37       0.62          1.96       0.63
+    5 to 10          92       1.30          2.56       1.27
+    10 to 20        150       2.55          3.80       2.59
+    20 to 40        120       4.97          6.42       5.38
+    40 to 80         35       8.78         10.30       9.33
+    80 and more      11      26.09         30.15      26.44
+
+On nets under 20 um the extracted capacitance equals the placement estimate, and the global-route estimate lies about 1.3 fF above both. On this design's worst path the excess was 2 to 5 fF per net. The calibration is from a small design at 40% utilization, not from this one, and this design has no detailed route yet to repeat it on.
 
 This run misses the bar for detailed routing (no overflow, setup at global route within about 0.1 ns of zero), so it did not go on.
