@@ -3,8 +3,8 @@
 # route, which ran for over 1 h 45 min without ending after 837 buffers
 # (route-4). The repair runs here instead, and the design is then routed
 # again from the start, which took minutes.
-proc report_route_timing {label} {
-  estimate_parasitics -global_routing
+proc report_route_timing {label {estimate -global_routing}} {
+  estimate_parasitics $estimate
   utl::info FLW 941 [format "%s: setup WNS %.3f ns, TNS %.2f ns, hold WNS %.3f ns" $label \
     [sta::worst_slack -max] [sta::total_negative_slack -max] [sta::worst_slack -min]]
 }
@@ -12,11 +12,11 @@ proc report_route_timing {label} {
 report_route_timing "global route"
 repair_design_helper
 
-# Setup repair stalled at -1.446 ns after 3,000 iterations (route-5), so it
-# is bounded, and the stage's report is judged against the bar for
-# detailed routing.
-repair_timing_helper -max_iterations 1500
-report_route_timing "after repair, before routing again"
+# Setup is not repaired here. The global-route estimate puts 1 to 5 fF more
+# on nets of a few um than extraction does (route-6), and the setup repair
+# sized up 1,343 cells for it in the center column, after which the reroute
+# overflowed.
+repair_timing_helper -hold
 
 detailed_placement
 check_placement -verbose
@@ -24,6 +24,7 @@ check_placement -verbose
 log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
   -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
 report_route_timing "routed again"
+report_route_timing "routed again, placement estimate" -placement
 
 # antennas
 # The SRAM pins carry an antenna gate area only in the run-time LEF, and
