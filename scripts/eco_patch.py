@@ -544,18 +544,10 @@ class Patch:
             for _ in range(GATE_DEPTH):
                 reached = []
                 for current in frontier:
-                    driver = self.patched.drivers.get(current)
-                    if driver is None:
-                        continue
-                    master, pins = self.patched.insts[driver[0]]
-                    if self.library[master]["kind"] != "comb":
-                        continue
-                    for pin in self.library[master]["inputs"]:
-                        if pin in pins:
-                            other = self.patched.resolve(pins[pin])
-                            if other not in candidates and constant(other) is None and not self.match(other):
-                                candidates[other] = self.cone_cost(other)
-                                reached.append(other)
+                    for other in self.fanin(current):
+                        if other not in candidates and constant(other) is None and not self.match(other):
+                            candidates[other] = self.cone_cost(other)
+                            reached.append(other)
                 frontier = reached
         ranked = sorted((cost, net) for net, cost in candidates.items() if cost <= GATE_COST)
         ranked = [(cost, net, None) for cost, net in ranked]
@@ -997,21 +989,23 @@ class Patch:
         while frontier and len(found) < limit:
             reached = []
             for current in frontier:
-                driver = self.patched.drivers.get(current)
-                if driver is None:
-                    continue
-                master, pins = self.patched.insts[driver[0]]
-                if self.library[master]["kind"] != "comb":
-                    continue
-                for pin in self.library[master]["inputs"]:
-                    if pin in pins:
-                        other = self.patched.resolve(pins[pin])
-                        if other not in seen:
-                            seen.add(other)
-                            found.append(other)
-                            reached.append(other)
+                for other in self.fanin(current):
+                    if other not in seen:
+                        seen.add(other)
+                        found.append(other)
+                        reached.append(other)
             frontier = reached
         return found
+
+    def fanin(self, net):
+        """Input nets of the combinational patched cell that drives a net."""
+        driver = self.patched.drivers.get(net)
+        if driver is None:
+            return []
+        master, pins = self.patched.insts[driver[0]]
+        if self.library[master]["kind"] != "comb":
+            return []
+        return [self.patched.resolve(pins[pin]) for pin in self.library[master]["inputs"] if pin in pins]
 
     def cone_nets(self, cone):
         nets = set()
