@@ -8,7 +8,7 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4, below), and the first build of the revised floorplan to reach a converged global route (route-4, commits 7c19a0a to 612a6a7) was still in its repair after global routing when this commit was made, so no sign-off figure of the revised floorplan exists yet. Rows marked with a later run come from that run, and the mutants row from the mutants run of commit 99eb58c.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero), so none has been routed in detail or signed off. In route-6 the worst path read -2.240 ns at global route against -0.492 ns after the tree, and the repair at global route overflowed the reroute. A calibration on the flow's example design puts the global-route estimate about 1.3 fF a net above extraction on nets under 20 um, where the placement estimate matches extraction (runs/route-6.rst). Rows marked with a later run come from that run, and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -24,10 +24,12 @@ The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in 
 | setup at ss, 1.60 V, 100 C, OCV | 0 | -9.032 ns, 188 endpoints (listed) | signoff-1 |
 | hold | 0 | -1.734 ns at ss, -0.651 ns at ff (listed) | signoff-1 |
 | slew and capacitance | Liberty and SDC limits | 688 and 12 pins over at ss (listed) | signoff-1 |
-| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off, 1.556 ns at hit_bank1/macro/clk0 in the clock report (listed) | signoff-1 |
-| clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 1.655 ns on route-4's tree with placement estimates | signoff-1 and route-4, `make clock-report` |
-| SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins; 106 to 468 um, four pins on route-4's tree (listed) | signoff-1 and route-4, `make clock-report` |
-| global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 after 48 at 0.35 and 0.30 | route-4 |
+| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off (listed); with placement estimates 0.132 ns on clk and 0.166 ns on link_clk, 0.146 ns with the link_clk buffers applied alone | signoff-1, cts-3 |
+| clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 0.369 ns on the balanced tree with placement estimates | signoff-1, cts-3, `make clock-report` |
+| SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins (listed); every pin within 49 um on the balanced tree | signoff-1, cts-3, `make clock-report` |
+| global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 at 0.35 and 0.30, 289 after the repair at global route | route-4, route-6 |
+| setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.240 ns (TNS -391.3 ns) | route-6 |
+| nets with a global-route detour of more than 200 um, before detailed routing | none | 291 | route-5, `make route-detours` |
 | detailed routing | no markers | 0 from the router, 1 short in sign-off (listed) | signoff-1 |
 | antennas | clean | 6 nets into SRAM inputs (listed) | signoff-1 |
 | power grid, static IR drop | one piece, 3% per rail | 18 supply pins cut off, drop not run (listed) | signoff-1 |
@@ -58,18 +60,21 @@ Closed:
 - The first full pass (signoff-1) and its project checks.
 - The floorplan revision for closure as far as global routing (runs route-2, route-3 and route-4): the t0 banks re-faced so that every macro's used side pins face the column, port 1's clock tied on the banks that do not read through it, 45.76 um channels with no rows in them, SRAM clock pins as sinks of the tree with a buffer beside each outward clk0 pin, clock gates beside their registers, no probe buffers from the setup repair after placement, and the density fill written to the GDS. route-4 converged at global route at route-1's reserves.
 - The clock report holds the tree to the targets of the specification (skew, clock pin slew, SRAM pin to driver) and fails `make signoff` on a miss, and `make stage-area` reports the area that each stage adds.
+- The balanced clock tree (flow/clock_balance.tcl, run cts-3): the tree builder's latency buffers removed, SRAM clock pins buffered within 49 um, early branches padded with delay cells, 0.369 ns of clk skew at ss with placement estimates. Far link_clk loads get buffers of their own.
+- The repair at global route runs in the hook and the design is routed again from the start, in place of the flow's incremental route that did not end (route-5). The hook repairs slew, capacitance and hold, not setup (route-6).
+- `make parasitics-compare` compares placement and global-route estimates with extraction by net span.
+- The near-wire revision's edit in 108 cells and the chi-square flag's in 69 (limit 150 each), on route-5's tree database.
 - Both later revisions as patches on copies of the RTL, model and testbench (eco/), with their bench runs and mutants passing and their sign-off configurations (signoff/trf_eco1.toml, signoff/trf_eco2.toml).
 - `make handoff` and the hand-off checks, tried on signoff-1's database.
 
 Open:
-- A sign-off run of the revised floorplan (signoff-2). route-4 reached a converged global route, and its repair after global routing was still running when this commit was made.
+- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-6 global routing converged, setup at ss read -2.240 ns with global-route parasitics (-0.492 ns after the tree with placement estimates), 291 nets had detours of more than 200 um (route-5), and the repair at global route left 289 tracks of overflow. The worst paths are 48 to 60 stages of size-1 gates in the engine, and on nets a few um long the global-route estimate lies above extraction (route-6). Whether the bar's setup figure can be read from global-route parasitics on this design needs a detailed route and its extraction.
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
-- The clock tree's skew, clock pin slew and SRAM pin distances against the clock report's targets (cts-2, route-4). The skew lies between the sub-trees of the 140 clock gates and the register tree, which the tree builder balances only by mean latency.
+- The clock targets with routed parasitics. The balanced tree meets them with placement estimates, except link_clk's slew at tt, which the link_clk buffers (commit 8e2242b) bring to 0.146 ns when applied alone. The balanced tree needs 1,713 hold buffers against 963.
 - The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
 - Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
-- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
+- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"), and the edit puts all 33 new scan flops of the near-wire update into one chain (2.3% above the others, against the 2% rule). On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
 - The timing ECO (`make eco`) stays a scripted stage for the last violations and has not been judged on a layout.
-
 ## Size
 
 The specification (section Size) corrects the planned size from the requirements' estimate of about 38,000 cells to 76,000 cells, the figure of the sign-off limits. The estimate did not hold because of the refit engine, whose 21 multipliers and two squarers take their operand widths from the number formats of the specification. The engine alone has 65,610 cells. The synthesized netlist of signoff-1 has 97,187 cells (670,411 um2 with scan flops), 1.28 times the planned size and within sign-off's bar of 1.5 times (114,000 cells). N_CONTEXTS is 11, the smallest count that keeps the workload at 72 cycles per track, and the outline follows from the measured cell area at 44% utilization.
@@ -100,6 +105,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make eco1-bench`, `eco2-bench`, `eco1-mutants`, `eco2-mutants` | the sign-off command's bench and mutants on those copies |
 | `make eco` | the timing ECO on the routed database, in build/flow/results/sky130hd/trf/eco, judged by `signoff run signoff/trf.toml -D variant=eco` |
 | `make route-detours` | nets whose global route runs over 200 um beyond their pins' span |
+| `make parasitics-compare` | mean wire capacitance by net span with placement and global-route estimates and with extraction, on the routed database (COMPARE_STAGE) |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs (.ci/run) |
 
