@@ -176,3 +176,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - route-6.rst
+   * - cts-4
+     - 8e2242b, link_clk buffers, placement as route-5
+     - tree with timing repair; clock report passes with placement estimates
+     - -0.492 (tree)
+     - -26.8 (tree)
+     - +0.123 (tree)
+     - not run
+     - not run
+     - not measured
+     - cts-3.rst

@@ -27,3 +27,10 @@ stage time                                        509 s (8 thr.)  678 s         
 Padding up to the latest sink without removing the delay buffers first (0.351 ns) lifted the mean insertion by 0.63 ns, and the flow's repair then met 715 failing reset pins behind rst_n, whose set_max_delay ignores the capture latency (TNS -243.4 ns). Removing the chains lowers the whole tree by 0.5 to 0.7 ns instead.
 
 The repair and detailed placement after the padding widen the window again (0.249 to 0.345 ns at the 0.25 ns window, 0.348 to 0.369 ns at 0.35 ns), and the hold repair needs more buffers once the clock is balanced. link_clk still fails the slew target at tt (0.166 ns at link_reset_sync/reset_stage2, 7 pins). Its leaf net clknet_4_0__leaf_link_clk runs from a clkbuf_16 at x = 1,740 um by the FIFO's read side to the reset synchronizer at x = 1,105 um, and this step does not touch link_clk. None of these trees has been routed, so the figures with extracted parasitics are open. The global route of the balanced tree is run route-6.
+
+The tree stage was then run again with the link_clk buffers of commit 8e2242b (route-7's tree, 8 threads, 624 s). Three clkbuf_8 took the far loads of two link_clk leaf nets, and the clk tree, its repair and its figures stayed exactly as above (setup -0.492 ns, TNS -26.8 ns, hold +0.123 ns, 1,713 hold buffers). ``make clock-report`` with placement estimates now passes at all three corners::
+
+    slow    link_clk  estimated        149  1.665/1.723/2.127        0.462 ...  0.226
+    typical link_clk  estimated        149  0.948/0.985/1.226        0.278 ...  0.146
+    PASS, every clock reaches registers, every clock net has parasitics and the targets are met
+
