@@ -24,7 +24,7 @@ The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in 
 | setup at ss, 1.60 V, 100 C, OCV | 0 | -9.032 ns, 188 endpoints (listed) | signoff-1 |
 | hold | 0 | -1.734 ns at ss, -0.651 ns at ff (listed) | signoff-1 |
 | slew and capacitance | Liberty and SDC limits | 688 and 12 pins over at ss (listed) | signoff-1 |
-| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off (listed); with placement estimates 0.132 ns on clk and 0.166 ns on link_clk, 0.146 ns with the link_clk buffers applied alone | signoff-1, cts-3 |
+| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off (listed); 0.132 ns on clk and 0.146 ns on link_clk with placement estimates | signoff-1, cts-4 |
 | clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 0.369 ns on the balanced tree with placement estimates | signoff-1, cts-3, `make clock-report` |
 | SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins (listed); every pin within 49 um on the balanced tree | signoff-1, cts-3, `make clock-report` |
 | global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 at 0.35 and 0.30, 289 after the repair at global route | route-4, route-6 |
@@ -70,7 +70,7 @@ Closed:
 Open:
 - A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-6 global routing converged, setup at ss read -2.240 ns with global-route parasitics (-0.492 ns after the tree with placement estimates), 291 nets had detours of more than 200 um (route-5), and the repair at global route left 289 tracks of overflow. The worst paths are 48 to 60 stages of size-1 gates in the engine, and on nets a few um long the global-route estimate lies above extraction (route-6). Whether the bar's setup figure can be read from global-route parasitics on this design needs a detailed route and its extraction.
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
-- The clock targets with routed parasitics. The balanced tree meets them with placement estimates, except link_clk's slew at tt, which the link_clk buffers (commit 8e2242b) bring to 0.146 ns when applied alone. The balanced tree needs 1,713 hold buffers against 963.
+- The clock targets with routed parasitics. The balanced tree with the link_clk buffers passes `make clock-report` at all three corners with placement estimates (cts-4). It needs 1,713 hold buffers against 963.
 - The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
 - Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
 - The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"), and the edit puts all 33 new scan flops of the near-wire update into one chain (2.3% above the others, against the 2% rule). On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
