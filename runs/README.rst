@@ -186,3 +186,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - cts-3.rst
+   * - wirecap-1
+     - 626885c with a fitted placement wire figure, rejected
+     - global route from route-5's legalized placement
+     - -2.243 (clk group, global route)
+     - -364.1 (clk group, global route)
+     - -0.249 (global route)
+     - 0
+     - not run
+     - 827,526 after the tree
+     - wirecap-1.rst

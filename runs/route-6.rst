@@ -29,7 +29,7 @@ setup WNS after the repair                  -1.446, stopped  -1.707
 overflow after the repair                   not reached      289 (GRT-0116)
 ==========================================  ===============  =================
 
-Cause. The paths that the repair cannot close are 48 to 60 stages of size-1 gates in the engine, where each net is a few um long. Global routing works on 6.9 um gcells, and the parasitics estimated from it run each net from gcell center to gcell center. A net whose pins lie 2.4 um apart on either side of a gcell edge (engine/_049672_, pins at y 1,082.8 and 1,083.6 um against an edge at 1,083.3 um) is estimated as a full gcell hop on met2 with its vias, and that is the 2 to 5 fF per net that route-5 found on the worst path. The setup repair answers it by sizing up hundreds of gates and adding buffers in the center column, which had no routing room left for them. How far the estimate at global route lies from the extracted parasitics of a detailed route is not measured on this design (see the calibration below), and that figure decides whether the bar's setup figure can be read from global-route parasitics here.
+Cause. The paths that the repair cannot close are 48 to 60 stages of size-1 gates in the engine, where each net is a few um long. The parasitics estimated from global routing run each net between the centers of its 6.9 um gcells and add a wire from every pin to the center of its gcell, which averages 3.45 um, or about 0.56 fF a pin (run wirecap-1). On the worst path that is the 2 to 5 fF per net that route-5 found. A net whose pins lie 2.4 um apart on either side of a gcell edge (engine/_049672_, pins at y 1,082.8 and 1,083.6 um against an edge at 1,083.3 um) also gets a full gcell hop on met2 with its vias. The setup repair answers this load by sizing up hundreds of gates and adding buffers in the center column, which had no routing room left for them. How far the estimate at global route lies from the extracted parasitics of a detailed route is not measured on this design (see the calibration below), and that figure decides whether the bar's setup figure can be read from global-route parasitics here.
 
 Calibration. The flow's own example design on this machine (gcd in $FLOW_HOME/designs/sky130hd, 445 signal nets, routed by the flow's stock recipe at 4 threads) was compared net by net with the new scripts/parasitics_compare.tcl and scripts/parasitics_bins.py (``make parasitics-compare`` runs them on this design's routed database). Its routed database was loaded, the wire capacitance of each net read with placement estimates and with global-route estimates, and the design extracted with the kit's nominal rules::
 
