@@ -196,3 +196,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - 827,526 after the tree
      - wirecap-1.rst
+   * - route-7
+     - d36bfad, tree of cts-4
+     - global route converged; after the slew, capacitance and hold repair, 221 overflow
+     - -2.238 (global route)
+     - -393.7 (global route)
+     - -0.287 (global route)
+     - 0, then 221
+     - not run
+     - not measured
+     - route-7.rst
