@@ -19,7 +19,7 @@ Figure                              route-6         route-7
 ==================================  ==============  ===============
 repair at global route              slew, cap,      slew, cap,
                                     setup, hold     hold
-cells sized up or added             2,917 and more  1,597 and more
+cells sized up or added             3,277           1,598
 wirelength after the repair (um)    5,226,598       5,226,135
 overflow after the repair           289             221
 ==================================  ==============  ===============
