@@ -24,4 +24,4 @@ wirelength after the repair (um)    5,226,598       5,226,135
 overflow after the repair           289             221
 ==================================  ==============  ===============
 
-Without the setup repair the reroute still overflowed. The first global route needs 47 extra iterations to converge and the center column holds 59.1% after placement repair (limit 50%), so about 800 buffers put in there by the slew and capacitance repair already take more tracks than the column has left. The congestion report of each run lists the gcells. The stage took 45 min and saved no database. This run misses the bar for detailed routing and did not go on.
+Without the setup repair the reroute still overflowed. The first global route needs 47 extra iterations to converge and the center column holds 59.1% after placement repair (limit 50%), so about 800 buffers put in there by the slew and capacitance repair already take more tracks than the column has left. The congestion report of each run lists the gcells. Not all of those misses come from the global-route estimate: with placement estimates the tree database already has 320 slew and 194 capacitance misses without margin, because the tree stage repairs setup and hold but not slew and capacitance. The stage took 45 min and saved no database. This run misses the bar for detailed routing and did not go on.
