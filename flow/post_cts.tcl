@@ -6,11 +6,6 @@ source flow/clock_balance.tcl
 set ::clock_tree_built 1
 read_sdc $::env(TRF_FLOW_SDC)
 estimate_parasitics -placement
-
-# The tree stage left 320 slew and 194 capacitance misses at placement
-# estimates, which the repair at global route then fixed with 800 buffers in
-# a column that had no tracks left for them (route-7).
-repair_design_helper
 repair_timing_helper
 
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
