@@ -206,3 +206,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - route-7.rst
+   * - route-8
+     - 3aa934b (reverted), slew and capacitance repair in the tree stage
+     - first global route did not converge
+     - -0.529 (tree)
+     - -11.7 (tree)
+     - +0.123 (tree)
+     - 90 after 100 iterations
+     - not run
+     - not measured
+     - route-8.rst

@@ -68,7 +68,7 @@ Closed:
 - `make handoff` and the hand-off checks, tried on signoff-1's database.
 
 Open:
-- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-6 global routing converged, setup at ss read -2.240 ns with global-route parasitics (-0.492 ns after the tree with placement estimates), 291 nets had detours of more than 200 um (route-5), and the repair at global route left 289 tracks of overflow in the reroute, 221 without its setup part (route-7), because the column, at 59.1% after placement repair, has no tracks left for the 800 buffers of the slew and capacitance repair. The worst paths are 48 to 60 stages of size-1 gates in the engine. The global-route estimate adds a wire from every pin to the center of its gcell, about 0.56 fF a pin, which a detailed route does not have (wirecap-1), and on the flow's example design extraction equals the placement estimate on short nets (route-6). Repair stalls at about -2 ns against global-route loads at every stage, so closing the bar as it is read needs fewer logic levels in the engine's synthesis or a retimed stage. Whether the bar's setup figure can be read from global-route parasitics on this design needs a detailed route and its extraction.
+- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-6 global routing converged, setup at ss read -2.240 ns with global-route parasitics (-0.492 ns after the tree with placement estimates), 291 nets had detours of more than 200 um (route-5), and the repair at global route left 289 tracks of overflow in the reroute, 221 without its setup part (route-7), because the column, at 59.1% after placement repair, has no tracks left for the 800 buffers of the slew and capacitance repair. Moving that repair to the tree stage (516 buffers) stopped the first global route from converging (90 overflow, route-8), so it was reverted. The column's density is what limits every repair. The worst paths are 48 to 60 stages of size-1 gates in the engine. The global-route estimate adds a wire from every pin to the center of its gcell, about 0.56 fF a pin, which a detailed route does not have (wirecap-1), and on the flow's example design extraction equals the placement estimate on short nets (route-6). Repair stalls at about -2 ns against global-route loads at every stage, so closing the bar as it is read needs fewer logic levels in the engine's synthesis or a retimed stage. Whether the bar's setup figure can be read from global-route parasitics on this design needs a detailed route and its extraction.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
 - The clock targets with routed parasitics. The balanced tree with the link_clk buffers passes `make clock-report` at all three corners with placement estimates (cts-4). It needs 1,713 hold buffers against 963.
