@@ -8,7 +8,7 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero), so none has been routed in detail or signed off. In route-6 and route-7 the worst path read -2.24 ns at global route against -0.492 ns after the tree, and the repair at global route overflowed the reroute. A calibration on the flow's example design puts the global-route estimate about 1.3 fF a net above extraction on nets under 20 um, where the placement estimate matches extraction (runs/route-6.rst). Rows marked with a later run come from that run, and the mutants row from the mutants run of commit 99eb58c.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero), so none has been routed in detail or signed off. In route-6 and route-7 the worst path read -2.24 ns at global route against -0.492 ns after the tree, and the repair at global route overflowed the reroute. A calibration on the flow's example design puts the global-route estimate about 1.3 fF a net above extraction on nets under 20 um, where the placement estimate matches extraction (runs/route-6.rst). Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad), and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
