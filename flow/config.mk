@@ -127,6 +127,12 @@ export TRF_ROUTE_RESERVE = met1 0.35 met2 0.30 met3 0.10 met4 0.10
 export GLOBAL_ROUTE_ARGS = -congestion_iterations 100 -congestion_report_iter_step 20 -verbose \
     -critical_nets_percentage 10 -resistance_aware
 export PRE_GLOBAL_ROUTE_TCL = flow/pre_route.tcl
+# The repair at global route (slew, capacitance, hold) runs with 1, and with
+# 0 the timing ECO on the extracted database takes all of it. With the
+# repair, the reroute left 156 tracks of overflow and setup with placement
+# estimates fell from -0.400 to -1.351 ns (route-11).
+export TRF_ROUTE_REPAIR = 0
+export TRF_ROUTE_ANTENNA_ROUNDS = 0
 # The repair at global route, the reroute after it and the antenna repair
 # run in the hook, so the flow's own steps for them are off.
 export SKIP_INCREMENTAL_REPAIR = 1

@@ -10,35 +10,46 @@ proc report_route_timing {label {estimate -global_routing}} {
 }
 
 report_route_timing "global route"
-repair_design_helper
 
-# Setup is not repaired here. The global-route estimate puts 1 to 5 fF more
-# on nets of a few um than extraction does (route-6), and the setup repair
-# sized up 1,343 cells for it in the center column, after which the reroute
-# overflowed.
-repair_timing_helper -hold
+# TRF_ROUTE_REPAIR 0 leaves slew, capacitance and hold to the timing ECO on
+# the routed and extracted database.
+if {$::env(TRF_ROUTE_REPAIR)} {
+  repair_design_helper
 
-# Buffers that the repair puts along routes past the macros can lie farther
-# from a row than the legalizer's default reach of 500 sites and 100 rows
-# (DPL-0036 on two hit_store buffers in route-10), so its reach here is
-# 1,600 um along the rows and 200 um across them.
-detailed_placement -max_displacement {1600 200}
-check_placement -verbose
+  # Setup is not repaired here. The global-route estimate puts 1 to 5 fF more
+  # on nets of a few um than extraction does (route-6), and the setup repair
+  # sized up 1,343 cells for it in the center column, after which the reroute
+  # overflowed.
+  repair_timing_helper -hold
 
-log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) \
-  -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
-report_route_timing "routed again"
-report_route_timing "routed again, placement estimate" -placement
+  # Buffers that the repair puts along routes past the macros can lie farther
+  # from a row than the legalizer's default reach of 500 sites and 100 rows
+  # (DPL-0036 on two hit_store buffers in route-10), so its reach here is
+  # 1,600 um along the rows and 200 um across them.
+  detailed_placement -max_displacement {1600 200}
+  check_placement -verbose
+
+  # The reroute after the repair left 122 to 289 tracks of overflow in every
+  # run (route-6 to route-10), all in the center column. Detailed routing
+  # takes those guides as they are, and its own markers decide.
+  log_cmd global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair.rpt
+  report_route_timing "routed again"
+  report_route_timing "routed again, placement estimate" -placement
+}
 
 # antennas
 # The SRAM pins carry an antenna gate area only in the run-time LEF, and
 # single diodes left some nets over the limit, so repair keeps a 30% margin.
-# Two rounds cleared all but 42 of 507 nets here. A third round's reroute
-# around the new diodes ran for over 25 minutes without ending, so the rest
-# is left to the repair after detailed routing.
-repair_antennas -iterations 2 -ratio_margin 30
+# In route-11 the first round found 1,156 nets, put in 3,694 to 4,223
+# diodes, and its reroute of 8,994 nets had not ended after 2 h 20 min, so
+# with TRF_ROUTE_ANTENNA_ROUNDS 0 the repair after detailed routing takes
+# every antenna.
+if {$::env(TRF_ROUTE_ANTENNA_ROUNDS) > 0} {
+  repair_antennas -iterations $::env(TRF_ROUTE_ANTENNA_ROUNDS) -ratio_margin 30
+}
 check_placement -verbose
 check_antennas -report_file $::env(REPORTS_DIR)/grt_antennas_margin.log
-report_route_timing "after antenna repair"
+report_route_timing "before detailed routing"
 
 write_guides $::env(RESULTS_DIR)/route.guide

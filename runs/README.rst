@@ -246,3 +246,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - route-10.rst
+   * - route-11
+     - route-10's tree; route hook of the next commit, run A with the repair at global route, run B without
+     - global route; both stopped in the antenna repair's reroute after 2 h 20 min and 2 h 40 min
+     - -2.186 (global route); A -4.929 after the reroute, -1.351 with placement estimates
+     - -581.1 (global route); A -466.3 after the reroute
+     - -0.204 (global route); A +0.031 after the reroute
+     - 0; A 156 after the reroute
+     - not run
+     - not measured
+     - route-11.rst
