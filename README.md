@@ -8,7 +8,7 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero), so none has been routed in detail or signed off. In route-9 the worst path read -2.177 ns at global route against -0.492 ns after the tree, with 441 failing endpoints spread over every multiply-add stage of the engine (-2.186 ns in route-10, from a new placement), and the repair at global route overflowed every reroute (156 tracks in route-10). A calibration on the flow's example design puts the global-route estimate about 1.3 fF a net above extraction on nets under 20 um, where the placement estimate matches extraction (runs/route-6.rst). Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad, route-9 5237ca9, route-10 00b4ecd), and the mutants row from the mutants run of commit 99eb58c.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero). Four different attempts missed it (wirecap-1, route-5 and route-6, syn-1, route-9 and route-10), the best at -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate, which adds a wire from every pin to its gcell's center. As the requirements allow for a target missed by three well-founded attempts, the bar stays listed with that figure and the tree of route-10 goes on to detailed routing. route-11 stopped in the antenna repair at global route, whose reroute did not end in over two hours, and the repair at global route cost setup there (-1.351 ns against -0.400 ns with placement estimates). The route stage now leaves both to the steps after detailed routing. route-12, the detailed route of route-10's tree with this commit's route hook, was still running when this commit was made, so no routed or extracted figure of the revised floorplan exists yet. Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad, route-9 5237ca9, route-10 00b4ecd, route-11 c6f56c1), and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -28,7 +28,7 @@ The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in 
 | clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 0.369 ns on the balanced tree with placement estimates | signoff-1, cts-3, `make clock-report` |
 | SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins (listed); every pin within 49 um on the balanced tree | signoff-1, cts-3, `make clock-report` |
 | global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 at 0.35 and 0.30, then 156 after the repair at global route | route-4, route-10 |
-| setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns (TNS -380.8 ns, 441 endpoints) | route-9 |
+| setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns (TNS -380.8 ns, 441 endpoints), missed by four attempts (listed) | route-9 |
 | nets with a global-route detour of more than 200 um, before detailed routing | none | 171 beyond the shortest tree of their pins | route-10, `make route-detours` |
 | detailed routing | no markers | 0 from the router, 1 short in sign-off (listed) | signoff-1 |
 | antennas | clean | 6 nets into SRAM inputs (listed) | signoff-1 |
@@ -71,7 +71,7 @@ Closed:
 - `make handoff` and the hand-off checks, tried on signoff-1's database.
 
 Open:
-- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-10 global routing converged with no overflow, setup at ss read -2.186 ns with global-route parasitics (-0.400 ns after the tree with placement estimates), and 171 nets ran more than 200 um beyond the shortest tree of their pins. The repair at global route then left overflow in the reroute every time (289 in route-6, 221 in route-7 without its setup part, 156 in route-10), because the column, at 59.1% after placement repair, has no tracks left for its 800 or so buffers, and the same repair in the tree stage stopped the first global route from converging (route-8). route-9 traced every failing endpoint: the worst paths are not detoured (E3's radius interpolation, 45 to 50 stages of size-1 gates within 150 by 220 um), and 441 endpoints in every multiply-add stage of the engine miss by 0.5 to 2.2 ns, so no rebalancing between stages closes them. Repair stalls at about -2 ns against global-route loads, and no synthesis setting shortens the stages (syn-1). The global-route estimate adds a wire from every pin to the center of its gcell, about 0.56 fF a pin, which a detailed route does not have (wirecap-1), and on the flow's example design extraction equals the placement estimate on short nets (route-6), so the miss after extraction lies between about -0.4 and -2.2 ns. Closing the bar as it is read needs an RTL change to the engine's stages, which the freeze forbids, and reading the setup figure from extraction needs one detailed route, which the bar forbids. Both are decisions for the block owner.
+- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-10 global routing converged with no overflow, setup at ss read -2.186 ns with global-route parasitics (-0.400 ns after the tree with placement estimates), and 171 nets ran more than 200 um beyond the shortest tree of their pins. route-9 traced every failing endpoint: the worst paths are not detoured (E3's radius interpolation, 45 to 50 stages of size-1 gates within 150 by 220 um), and 441 endpoints in every multiply-add stage of the engine miss by 0.5 to 2.2 ns, so no rebalancing between stages closes them. Repair stalls at about -2 ns against global-route loads, and no synthesis setting shortens the stages (syn-1). The global-route estimate adds a wire from every pin to the center of its gcell, about 0.56 fF a pin, which a detailed route does not have (wirecap-1), and on the flow's example design extraction equals the placement estimate on short nets (route-6), so the miss after extraction lies between about -0.4 and -2.2 ns. After four attempts the bar stays listed, and the tree of route-10 goes on to detailed routing (route-11, route-12). The repair at global route left overflow in the reroute every time (289 in route-6, 221 in route-7 without its setup part, 156 in route-10 and route-11), because the column, at 59.1% after placement repair, has no tracks left for its 800 or so buffers, and in route-11 it also cost 0.95 ns of setup with placement estimates. The antenna repair at global route found 1,156 nets on this tree and its reroute did not end. Both now run after detailed routing instead, as the timing ECO and the detailed router's antenna repair, whose convergence on this layout is not yet known.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
 - The clock targets with routed parasitics. The balanced tree with the link_clk buffers passes `make clock-report` at all three corners with placement estimates (cts-4). It needs 1,713 hold buffers against 963.
