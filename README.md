@@ -8,7 +8,7 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero). Four different attempts missed it (wirecap-1, route-5 and route-6, syn-1, route-9 and route-10), the best at -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate, which adds a wire from every pin to its gcell's center. As the requirements allow for a target missed by three well-founded attempts, the bar stays listed with that figure and the tree of route-10 goes on to detailed routing. route-11 stopped in the antenna repair at global route, whose reroute did not end in over two hours, and the repair at global route cost setup there (-1.351 ns against -0.400 ns with placement estimates). The route stage now leaves both to the steps after detailed routing. route-12, the detailed route of route-10's tree with this commit's route hook, was still running when this commit was made, so no routed or extracted figure of the revised floorplan exists yet. Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad, route-9 5237ca9, route-10 00b4ecd, route-11 c6f56c1), and the mutants row from the mutants run of commit 99eb58c.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero). Four different attempts missed it (wirecap-1, route-5 and route-6, syn-1, route-9 and route-10), the best at -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate, which adds a wire from every pin to its gcell's center. As the requirements allow for a target missed by three well-founded attempts, the bar stays listed with that figure and the tree of route-10 goes on to detailed routing. route-11 stopped in the antenna repair at global route, whose reroute did not end in over two hours, and the repair at global route cost setup there (-1.351 ns against -0.400 ns with placement estimates). The route stage now leaves both to the steps after detailed routing. route-12, the detailed route of route-10's tree with this commit's route hook, was still running when this commit was made (global route with no overflow, -2.186 ns with global-route parasitics, and 63,808, 41,310 and 39,240 markers after the detailed router's first three passes at 12 threads), so no routed or extracted figure of the revised floorplan exists yet. Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad, route-9 5237ca9, route-10 00b4ecd, route-11 c6f56c1), and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
