@@ -138,7 +138,14 @@ export TRF_ROUTE_ANTENNA_ROUNDS = 0
 export SKIP_INCREMENTAL_REPAIR = 1
 export MAX_REPAIR_ANTENNAS_ITER_GRT =
 export POST_GLOBAL_ROUTE_TCL = flow/post_route.tcl
-export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+# The flow's diodes after detailed routing (2,594 on 766 nets) moved 1,308
+# cells and the reroute did not converge (route-12), and jumpers changed no
+# net (route-13). The hook saves the routed database and runs no round, so
+# the antennas stay open.
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+export MAX_REPAIR_ANTENNAS_ITER_DRT =
+export POST_DETAIL_ROUTE_TCL = flow/post_detail_route.tcl
+export TRF_DRT_ANTENNA_ROUNDS = 0
 export USE_FILL = 1
 
 # GDS

@@ -18,6 +18,7 @@ FLOW_VARS_floorplan = DIE_AREA CORE_AREA CORNERS SLOW_LIB_FILES FAST_LIB_FILES \
 FLOW_VARS_place = PLACE_DENSITY GPL_ROUTABILITY_DRIVEN GPL_TIMING_DRIVEN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_cts = SKIP_CTS_REPAIR_TIMING HOLD_SLACK_MARGIN CTS_ARGS TRF_CLOCK_WINDOW TRF_SRAM_CLOCK_DISTANCE TRF_LINK_CLOCK_REACH
 FLOW_VARS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER TRF_ROUTE_RESERVE TRF_ROUTE_REPAIR TRF_ROUTE_ANTENNA_ROUNDS USE_FILL GLOBAL_ROUTE_ARGS MAX_REPAIR_ANTENNAS_ITER_DRT \
+    SKIP_ANTENNA_REPAIR_POST_DRT TRF_DRT_ANTENNA_ROUNDS \
     SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES KLAYOUT_TECH_FILE
 FLOW_VARS_eco = TRF_ECO_SETUP_MARGIN TRF_ECO_HOLD_MARGIN
@@ -26,7 +27,7 @@ FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/ta
     flow/scan_swap.tcl flow/pdn.tcl flow/pdn_met5.tcl
 FLOW_SCRIPTS_place = flow/global_place.tcl flow/scan_stitch.tcl flow/tie_split.tcl flow/tie_padding.tcl flow/detail_place.tcl flow/place_report.tcl flow/place_repair.tcl
 FLOW_SCRIPTS_cts = flow/tie_padding.tcl flow/pre_cts.tcl flow/clock_balance.tcl flow/post_cts.tcl
-FLOW_SCRIPTS_route = flow/pre_route.tcl flow/post_route.tcl
+FLOW_SCRIPTS_route = flow/pre_route.tcl flow/post_route.tcl flow/post_detail_route.tcl
 
 FLOW_SRAM = sky130_sram_2kbyte_1rw1r_32x512_8
 FLOW_SRAM_KIT = $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros

@@ -256,3 +256,23 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not run
      - not measured
      - route-11.rst
+   * - route-12
+     - c6f56c1
+     - detailed routing, converged after 16 iterations; the flow's antenna repair (2,594 diodes on 766 nets, 1,308 cells moved) left a reroute at 2,721 markers after seven iterations, stopped
+     - -2.186 (global route)
+     - -581.1 (global route)
+     - -0.204 (global route)
+     - 0
+     - 0 before the diodes
+     - not measured
+     - route-12.rst
+   * - route-13
+     - this row's commit (route hook with no antenna round)
+     - detailed routing and the flow's final steps, no antenna repair (one jumper round changed no net); signed off as variant unrep, SIGNOFF FAIL
+     - -1.431 (sign-off, extracted)
+     - -154.7 (sign-off)
+     - -0.202 at ss, -1.739 in shift mode
+     - 0
+     - 0 from the router
+     - 854,478 with taps
+     - route-13.rst
