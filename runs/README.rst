@@ -267,12 +267,12 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - not measured
      - route-12.rst
    * - route-13
-     - this row's commit (route hook with no antenna round)
+     - 15a43ea
      - detailed routing and the flow's final steps, no antenna repair (one jumper round changed no net); signed off as variant unrep, SIGNOFF FAIL
      - -1.431 (sign-off, extracted)
      - -154.7 (sign-off)
      - -0.202 at ss, -1.739 in shift mode
      - 0
      - 0 from the router
-     - 854,478 with taps
+     - 831,670 (sign-off)
      - route-13.rst

@@ -57,5 +57,16 @@ capacitance pins over at ss           12              271
 clock pins over 150 ps at tt          41              12
 antenna nets                          6               766
 supply pins cut off                   18              359 (VGND)
-standard-cell area with taps (um2)    865,454         854,478
+cell area, sign-off (um2)             865,454         831,670
+power (mW)                            146.2           136.7
+DRC                                   fill missing    clean
 ====================================  ==============  ==============
+
+Verdict
+-------
+
+::
+
+    SIGNOFF FAIL trf (not signed off): 20 passed; failed: routing, drc, lvs, slack, record; open: grid, antenna, ir, clocks, electrical; not applicable: frozen, rebuilt, levels, faults
+
+Routing, DRC and LVS failed only on pending rows whose misses are gone (the fill missing from the GDS, the probe buffers' shorts and the met4 short), and those rows are removed. Slack failed on the shift mode's removal miss, now listed. The record check failed because cell area, power and setup moved beyond their tolerances from signoff-1's recorded figures, and runs/signoff.csv was not renewed, since this was not a clean-checkout run. The clock report, scan shift, reset simulation and floorplan checks of ``make signoff`` were not run on this layout.

@@ -8,7 +8,7 @@ The picture shows the placed design (run place-5, floorplan B of runs/README.rst
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in a clean checkout, whose flow was that of commit 1888122 and whose RTL differs from this commit's only in trf_sram (port 1 clock tied low on the t0 and r(t) banks, commit 6bd59c6). Its verdict was SIGNOFF FAIL, so nothing is signed off. Each miss stands in signoff/pending with its figure. The floorplan was then revised for closure (runs route-2 to route-4). The revised floorplan reaches a converged global route, but no build of it has met the bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero). Four different attempts missed it (wirecap-1, route-5 and route-6, syn-1, route-9 and route-10), the best at -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate, which adds a wire from every pin to its gcell's center. As the requirements allow for a target missed by three well-founded attempts, the bar stays listed with that figure and the tree of route-10 goes on to detailed routing. route-11 stopped in the antenna repair at global route, whose reroute did not end in over two hours, and the repair at global route cost setup there (-1.351 ns against -0.400 ns with placement estimates). The route stage now leaves both to the steps after detailed routing. route-12, the detailed route of route-10's tree with this commit's route hook, was still running when this commit was made (global route with no overflow, -2.186 ns with global-route parasitics, and 63,808, 41,310 and 39,240 markers after the detailed router's first three passes at 12 threads), so no routed or extracted figure of the revised floorplan exists yet. Rows marked with a later run come from that run, whose commit runs/README.rst gives (route-6 626885c, cts-4 8e2242b, route-7 d36bfad, route-9 5237ca9, route-10 00b4ecd, route-11 c6f56c1), and the mutants row from the mutants run of commit 99eb58c.
+The last full sign-off run is signoff-1 (runs/signoff-1.rst), whose verdict was SIGNOFF FAIL, so nothing is signed off. The floorplan was then revised for closure. Its first routed layout is route-13 (runs/route-13.rst, commit 15a43ea, from which this README's route-13 figures come): route-10's tree, global route with no overflow, detailed routing with no markers after 16 iterations, and no antenna repair, because the flow's diodes broke the converged route in route-12 and jumpers changed no net in route-13. The sign-off command judged that layout (`signoff run signoff/trf.toml -D variant=unrep`, the route stage's saved database taken through the flow's final steps) with SIGNOFF FAIL: 20 checks passed, and routing, DRC and LVS failed only because pending rows of fixed misses (the fill, the probe buffers' shorts) were still listed, since removed. Slack failed on the shift mode's removal miss, and the record check on the figures that moved from signoff-1's. Setup at ss reads -1.431 ns on 290 endpoints against -9.032 ns in signoff-1, between the placement estimate (-0.400 ns) and the global-route estimate (-2.186 ns). The bar for detailed routing (setup with global-route parasitics within about 0.1 ns) stays listed as missed by four attempts, best -2.177 ns in route-9. The timing ECO, the functional ECOs on this layout, the hand-off and the release have not run. Rows marked with a run name come from that run, whose commit runs/README.rst gives, and the mutants row from the mutants run of commit 99eb58c.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,21 +21,21 @@ The last full sign-off run is signoff-1 (runs/signoff-1.rst): `make signoff` in 
 | utilization at the start | 44% | 43.9% | scripts/check_floorplan.tcl |
 | center column at the start | at most 50% | 59.1% after placement repair (listed) | route-4, scripts/check_floorplan.tcl |
 | aspect ratio | 1.5:1 | 1.499 | scripts/check_floorplan.tcl |
-| setup at ss, 1.60 V, 100 C, OCV | 0 | -9.032 ns, 188 endpoints (listed) | signoff-1 |
-| hold | 0 | -1.734 ns at ss, -0.651 ns at ff (listed) | signoff-1 |
-| slew and capacitance | Liberty and SDC limits | 688 and 12 pins over at ss (listed) | signoff-1 |
-| clock pin slew at tt | 150 ps | 275.6 ps on 41 pins in sign-off (listed); 0.132 ns on clk and 0.146 ns on link_clk with placement estimates | signoff-1, cts-4 |
+| setup at ss, 1.60 V, 100 C, OCV | 0 | -1.431 ns, 290 endpoints, no timing ECO (listed); -9.032 ns in signoff-1 | route-13 sign-off |
+| hold | 0 | -0.202 ns at ss and -0.156 ns at ff in the func mode, -1.739 ns at ss in the shift mode (listed) | route-13 sign-off |
+| slew and capacitance | Liberty and SDC limits | 845 and 271 pins over at ss, no repair after the tree (listed) | route-13 sign-off |
+| clock pin slew at tt | 150 ps | 629.4 ps on 12 pins of track 6's gated branch (listed) | route-13 sign-off |
 | clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 0.369 ns on the balanced tree with placement estimates | signoff-1, cts-3, `make clock-report` |
 | SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins (listed); every pin within 49 um on the balanced tree | signoff-1, cts-3, `make clock-report` |
 | global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 at 0.35 and 0.30, then 156 after the repair at global route | route-4, route-10 |
 | setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns (TNS -380.8 ns, 441 endpoints), missed by four attempts (listed) | route-9 |
 | nets with a global-route detour of more than 200 um, before detailed routing | none | 171 beyond the shortest tree of their pins | route-10, `make route-detours` |
-| detailed routing | no markers | 0 from the router, 1 short in sign-off (listed) | signoff-1 |
-| antennas | clean | 6 nets into SRAM inputs (listed) | signoff-1 |
-| power grid, static IR drop | one piece, 3% per rail | 18 supply pins cut off, drop not run (listed) | signoff-1 |
-| DRC | clean | clean except the missing fill (listed) | signoff-1 |
-| LVS | clean | fill missing, 4 opens and 5 shorts at probe buffers (listed) | signoff-1 |
-| power | reported | 146.2 mW | signoff-1 |
+| detailed routing | no markers | 0 from the router after 16 iterations, no short in sign-off | route-13 |
+| antennas | clean | 766 nets, no repair (listed) | route-13 sign-off |
+| power grid, static IR drop | one piece, 3% per rail | 359 VGND pins cut off in the east strip (listed); VPWR 0.193%, VGND not measured | route-13 sign-off |
+| DRC | clean | clean, fill in the GDS (density not checked by the deck) | route-13 sign-off |
+| LVS | clean | VGND in 27 pieces at the east strip's rows (listed), no short | route-13 sign-off |
+| power | reported | 136.7 mW | route-13 sign-off |
 | scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | signoff-1 |
 
 ## RTL freeze
@@ -71,13 +71,17 @@ Closed:
 - `make handoff` and the hand-off checks, tried on signoff-1's database.
 
 Open:
-- A sign-off run of the revised floorplan (signoff-2). No build has met the bar for detailed routing. In route-10 global routing converged with no overflow, setup at ss read -2.186 ns with global-route parasitics (-0.400 ns after the tree with placement estimates), and 171 nets ran more than 200 um beyond the shortest tree of their pins. route-9 traced every failing endpoint: the worst paths are not detoured (E3's radius interpolation, 45 to 50 stages of size-1 gates within 150 by 220 um), and 441 endpoints in every multiply-add stage of the engine miss by 0.5 to 2.2 ns, so no rebalancing between stages closes them. Repair stalls at about -2 ns against global-route loads, and no synthesis setting shortens the stages (syn-1). The global-route estimate adds a wire from every pin to the center of its gcell, about 0.56 fF a pin, which a detailed route does not have (wirecap-1), and on the flow's example design extraction equals the placement estimate on short nets (route-6), so the miss after extraction lies between about -0.4 and -2.2 ns. After four attempts the bar stays listed, and the tree of route-10 goes on to detailed routing (route-11, route-12). The repair at global route left overflow in the reroute every time (289 in route-6, 221 in route-7 without its setup part, 156 in route-10 and route-11), because the column, at 59.1% after placement repair, has no tracks left for its 800 or so buffers, and in route-11 it also cost 0.95 ns of setup with placement estimates. The antenna repair at global route found 1,156 nets on this tree and its reroute did not end. Both now run after detailed routing instead, as the timing ECO and the detailed router's antenna repair, whose convergence on this layout is not yet known.
+- A clean-checkout `make signoff` of the revised floorplan (signoff-2). The first routed layout of the revised floorplan is route-13, judged by the sign-off command with SIGNOFF FAIL (runs/route-13.rst). Setup at ss is -1.431 ns on 290 endpoints, in the engine's multiply-add stages, the scheduler's track state and the hit store's headers. No build has met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns), which four attempts missed, best -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate's pin wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow, and the tree of route-10 went on to detailed routing.
+- The repair after the tree. The repair at global route left overflow in the reroute every time (route-6, route-7, route-10, route-11), so it is off, and the slew, capacitance and hold misses of route-13 (845 and 271 pins over at ss, -0.202 ns of hold in the func mode) wait for the timing ECO (`make eco`), which has not run on a layout of the revised floorplan.
+- Antennas: 766 nets with no repair. The flow's diodes moved 1,308 cells and the reroute after them did not converge (route-12), and jumpers changed no net (route-13). Why this tree has about six times signoff-1's 131 antenna nets after detailed routing was not traced.
+- The grid: 359 VGND pins in short rows of the east strip beside the two channel mouths have no VGND strap (route-13), so static drop is not measured. The fix is in the floorplan.
+- The shift mode's hold miss on record_fifo/read_gray into its synchronizer (-1.739 ns at ss), the removal miss of link_rst_n in the shift mode (-0.464 ns), and the 629.4 ps clock pin slew on track 6's gated branch, all new in route-13 and not yet traced.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
-- The clock targets with routed parasitics. The balanced tree with the link_clk buffers passes `make clock-report` at all three corners with placement estimates (cts-4). It needs 1,713 hold buffers against 963.
+- The clock targets with routed parasitics: `make clock-report` has not run on route-13. With placement estimates the balanced tree with the link_clk buffers passes it at all three corners (cts-4).
 - The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
-- Setup, hold, slew, capacitance, antennas, grid, drop, DRC and LVS at sign-off, all of them last measured on signoff-1 (signoff/pending).
-- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). The edit now stitches the new flops after legalization and keeps the chains within 2% (1.93% and 1.86% on the tree of route-9, 105 and 69 cells added), and it follows the tree's delay cells to the clock port, which it could not do on the balanced tree. On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. Their sign-off runs on a routed base, the hand-off views of a signed-off layout, and release 1.0 are open.
+- Every sign-off miss of route-13 stands in signoff/pending with its figure.
+- The physical ECO stages of both revisions (`make eco1`, `make eco2`, flow/eco1.tcl and flow/eco2.tcl) have not run end to end. On route-5's tree database the near-wire update adds 108 cells and the chi-square flag 69 more (limit 150 each), both edits matching the patched netlists in the edit script's simulation, but the near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). The edit now stitches the new flops after legalization and keeps the chains within 2% (1.93% and 1.86% on the tree of route-9, 105 and 69 cells added), and it follows the tree's delay cells to the clock port, which it could not do on the balanced tree. On signoff-1's database a trial reroute of the near-wire update did not converge in four iterations. They have not run on route-13's layout, and their sign-off runs, the hand-off views of a routed layout of the revised floorplan, and release 1.0 are open.
 - The timing ECO (`make eco`) stays a scripted stage for the last violations and has not been judged on a layout.
 
 ## Size
