@@ -30,19 +30,33 @@ early: place
 
 ci: check-model bench mutants coverage place check-floorplan check-floorplan-bad early
 
-# Full sign-off: the flow to GDS, every check of the sign-off command in both
-# modes at every corner, and the project's own checks on the final layout.
-# Every step runs even when an earlier one fails, and any failure fails the
-# target. SIGNOFF_ARGS=--record renews runs/signoff.csv.
+# Full sign-off: the flow to GDS for the base and both later revisions,
+# every check of the sign-off command in both modes at every corner for each
+# configuration, and the project's own checks on each final layout. Every
+# step runs even when an earlier one fails, and any failure fails the
+# target. SIGNOFF_ARGS=--record renews runs/signoff.csv; SIGNOFF_ARGS=--release
+# applies the release bars.
 SIGNOFF_ARGS ?=
+SIGNOFF_JOBS ?= -j 8
+SIGNOFF_VARIANTS ?= base eco1 eco2
+SIGNOFF_CONFIG_base = signoff/trf.toml
+SIGNOFF_CONFIG_eco1 = signoff/trf_eco1.toml
+SIGNOFF_CONFIG_eco2 = signoff/trf_eco2.toml
 OWN_CHECKS = check-floorplan-final scan-shift scan-shift-bad reset-x clock-report pictures
 
-signoff: final
+signoff:
 	status=0; \
-	$(SIGNOFF) run $(CONFIG) $(SIGNOFF_ARGS) || status=1; \
-	for check in $(OWN_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check || { echo "signoff: $$check failed"; status=1; }; \
+	$(MAKE) --no-print-directory final || { echo "signoff: the base's flow failed"; status=1; }; \
+	for variant in $(filter-out base,$(SIGNOFF_VARIANTS)); do \
+	  $(MAKE) --no-print-directory $$variant || { echo "signoff: $$variant's ECO stage failed"; status=1; }; \
 	done; \
+	$(foreach variant,$(SIGNOFF_VARIANTS), \
+	  $(SIGNOFF) run $(SIGNOFF_CONFIG_$(variant)) $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out build/signoff/$(variant) \
+	    || { echo "signoff: $(variant): the sign-off command did not pass"; status=1; }; \
+	  for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check CHECK_VARIANT=$(variant) \
+	      || { echo "signoff: $(variant): $$check failed"; status=1; }; \
+	  done;) \
 	exit $$status
 
 clean:

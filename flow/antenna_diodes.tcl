@@ -11,7 +11,9 @@
 # Inputs (environment): TRF_ANTENNA_REPORT, the checker's report to write and
 # read; TRF_ANTENNA_MARGIN, the factor on each violated ratio (1.1 leaves 10%);
 # TRF_ANTENNA_MAX_DIODES, the most diodes per pin; TRF_ANTENNA_RADIUS, the
-# search radius in um around the pin. The caller routes afterwards.
+# search radius in um around the pin; TRF_ANTENNA_NETS, if set, a file of
+# net names, one a line, outside which no net is repaired (an ECO repairs
+# only the nets that it changed). The caller routes afterwards.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -200,14 +202,33 @@ proc find_named { method name } {
   return NULL
 }
 
+# nets that may be repaired: every net, or those of TRF_ANTENNA_NETS
+set only_nets ""
+if {[info exists ::env(TRF_ANTENNA_NETS)] && $::env(TRF_ANTENNA_NETS) ne ""} {
+  set only_nets [dict create]
+  set channel [open $::env(TRF_ANTENNA_NETS)]
+  foreach name [split [read $channel] \n] {
+    if {$name ne ""} {
+      dict set only_nets $name 1
+    }
+  }
+  close $channel
+}
+
 set placed 0
 set pins_done 0
+set pins_outside 0
 set pins_over 0
 set pins_no_room 0
 set diode_nets [dict create]
 set index 0
 dict for {key count} $needs {
   lassign $key net_name pin_name
+  if {$only_nets ne "" && ![dict exists $only_nets $net_name]
+      && ![dict exists $only_nets [string map {\\ {}} $net_name]]} {
+    incr pins_outside
+    continue
+  }
   if {$count > $max_diodes} {
     utl::info FLW 944 "$pin_name on $net_name needs more than $max_diodes diodes; left as it is"
     incr pins_over
@@ -259,5 +280,5 @@ dict for {key count} $needs {
   }
 }
 global_connect
-utl::info FLW 947 "antenna diodes: [dict size $needs] pins in [llength [lsort -unique [lmap key [dict keys $needs] {lindex $key 0}]]] nets violate; $placed diodes on $pins_done pins of [dict size $diode_nets] nets; $pins_over pins need more than $max_diodes; $pins_no_room pins short of room"
+utl::info FLW 947 "antenna diodes: [dict size $needs] pins in [llength [lsort -unique [lmap key [dict keys $needs] {lindex $key 0}]]] nets violate; $placed diodes on $pins_done pins of [dict size $diode_nets] nets; $pins_over pins need more than $max_diodes; $pins_no_room pins short of room; $pins_outside pins on nets outside TRF_ANTENNA_NETS left as they are"
 set ::trf_diode_nets [dict keys $diode_nets]

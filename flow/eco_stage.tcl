@@ -60,7 +60,13 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_5_${eco}_drc.rpt \
 for {set round 0} {$round < $::env(TRF_ECO_ANTENNA_ROUNDS)} {incr round} {
   global_route -start_incremental
   set ::env(TRF_ANTENNA_REPORT) $::env(REPORTS_DIR)/5_5_${eco}_antenna_round$round.rpt
-  source flow/antenna_diodes.tcl
+  # only the nets that the revision changed; the base's own stay as they are
+  set ::env(TRF_ANTENNA_NETS) $::env(REPORTS_DIR)/5_5_${eco}_nets.txt
+  # a failure inside the repair prints its Tcl trace before it stops the stage
+  if {[catch {source flow/antenna_diodes.tcl} message options]} {
+    puts $::errorInfo
+    return -options $options $message
+  }
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_${eco}_diodes.rpt
   if {![llength $::trf_diode_nets]} {
     break

@@ -21,7 +21,7 @@ FLOW_VARS_route = MIN_ROUTING_LAYER MAX_ROUTING_LAYER TRF_ROUTE_RESERVE TRF_ROUT
     TRF_ANTENNA_MAX_DIODES TRF_ANTENNA_RADIUS \
     SKIP_INCREMENTAL_REPAIR MAX_REPAIR_ANTENNAS_ITER_GRT SETUP_SLACK_MARGIN HOLD_SLACK_MARGIN SLEW_MARGIN CAP_MARGIN
 FLOW_VARS_final = USE_FILL FILL_CONFIG PWR_NETS_VOLTAGES GND_NETS_VOLTAGES KLAYOUT_TECH_FILE
-FLOW_VARS_eco = TRF_ECO_REPAIRS TRF_ECO_SETUP_MARGIN TRF_ECO_HOLD_MARGIN TRF_DRT_ANTENNA_DIODES TRF_ANTENNA_MARGIN \
+FLOW_VARS_eco = TRF_ECO_REPAIRS TRF_ECO_SETUP_MARGIN TRF_ECO_HOLD_MARGIN TRF_ECO_CLOCK_LEAF_REACH TRF_DRT_ANTENNA_DIODES TRF_ANTENNA_MARGIN \
     TRF_ANTENNA_MAX_DIODES TRF_ANTENNA_RADIUS
 
 FLOW_SCRIPTS_floorplan = flow/geometry.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
@@ -165,18 +165,22 @@ check-floorplan-bad: $(FLOW_RESULTS)/3_place.odb $(FLOW_BUILD)/outline.mk
 	! $(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_bad \
 	    TRF_CHECK_ODB=$< TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json MAX_ROUTING_LAYER=met5
 
-# the same targets on the final layout, for make signoff
-check-floorplan-final: $(FLOW_RESULTS)/6_final.gds $(FLOW_BUILD)/outline.mk
-	$(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final \
-	    TRF_CHECK_ODB=$(FLOW_RESULTS)/6_final.odb TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json
+# the same targets on a final layout, for make signoff: the base's, or a
+# later revision's with CHECK_VARIANT=eco1 or eco2
+CHECK_VARIANT ?= base
+CHECK_RESULTS = $(FLOW_BUILD)/results/sky130hd/trf/$(CHECK_VARIANT)
+check-floorplan-final: $(CHECK_RESULTS)/6_final.gds $(FLOW_BUILD)/outline.mk
+	$(FLOW_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_final_$(CHECK_VARIANT) \
+	    TRF_CHECK_ODB=$(CHECK_RESULTS)/6_final.odb TRF_CHECK_OUTLINE=$(FLOW_BUILD)/outline.json
 
 include flow/handoff.mk
 
 # layout and congestion pictures of the final database
-pictures: $(FLOW_RESULTS)/6_final.gds scripts/layout_pictures.tcl
-	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures \
-	    TRF_PICTURE_ODB=$(abspath $(FLOW_RESULTS)/6_final.odb) TRF_PICTURE_DIR=$(abspath $(FLOW_BUILD)/pictures)
-	test -s $(FLOW_BUILD)/pictures/layout.png && test -s $(FLOW_BUILD)/pictures/congestion.png
+PICTURE_DIR = $(FLOW_BUILD)/pictures/$(CHECK_VARIANT)
+pictures: $(CHECK_RESULTS)/6_final.gds scripts/layout_pictures.tcl
+	QT_QPA_PLATFORM=offscreen $(FLOW_ORFS) run RUN_SCRIPT=scripts/layout_pictures.tcl RUN_LOG_NAME_STEM=pictures_$(CHECK_VARIANT) \
+	    TRF_PICTURE_ODB=$(abspath $(CHECK_RESULTS)/6_final.odb) TRF_PICTURE_DIR=$(abspath $(PICTURE_DIR))
+	test -s $(PICTURE_DIR)/layout.png && test -s $(PICTURE_DIR)/congestion.png
 
 # diagnostics
 .PHONY: feed-points stage-slack route-detours stage-area parasitics-compare

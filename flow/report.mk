@@ -1,11 +1,14 @@
 # clock insertion delay and skew, one OpenROAD session per corner
 # Another stage is reported by setting CLOCK_REPORT_STAGE, or the three
 # paths. An empty CLOCK_REPORT_SPEF estimates parasitics from placement.
+# CHECK_VARIANT names the flow variant (base, eco1, eco2).
+CHECK_VARIANT ?= base
+CLOCK_REPORT_RESULTS = $(FLOW_BUILD)/results/sky130hd/trf/$(CHECK_VARIANT)
 CLOCK_REPORT_STAGE ?= 6_final
-CLOCK_REPORT_ODB ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).odb
-CLOCK_REPORT_SDC ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).sdc
-CLOCK_REPORT_SPEF ?= $(FLOW_RESULTS)/$(CLOCK_REPORT_STAGE).spef
-CLOCK_REPORT_DIR ?= build/clock_report
+CLOCK_REPORT_ODB ?= $(CLOCK_REPORT_RESULTS)/$(CLOCK_REPORT_STAGE).odb
+CLOCK_REPORT_SDC ?= $(CLOCK_REPORT_RESULTS)/$(CLOCK_REPORT_STAGE).sdc
+CLOCK_REPORT_SPEF ?= $(CLOCK_REPORT_RESULTS)/$(CLOCK_REPORT_STAGE).spef
+CLOCK_REPORT_DIR ?= build/clock_report/$(CHECK_VARIANT)
 CLOCK_REPORT_THREADS ?= 1
 
 CLOCK_REPORT_CORNERS = slow typical fast

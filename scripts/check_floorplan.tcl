@@ -399,8 +399,8 @@ if {$stitched > 0} {
   set total [tcl::mathop::+ {*}$lengths]
   check scan/chains [expr {[llength $open_chains] == 0 && $shortest > 0 && $total == [llength $scan_flops]}] \
     "chains of $lengths flops, $total of [llength $scan_flops] scan flops, open chains: $open_chains"
-  check scan/balance [expr {$longest > 0 && 100.0 * ($longest - $shortest) / $longest <= $chain_balance}] \
-    "chain lengths $shortest to $longest"
+  check scan/balance [expr {$shortest > 0 && 100.0 * ($longest - $shortest) / $shortest <= $chain_balance}] \
+    "chain lengths $shortest to $longest, spread in percent of the shortest"
   check scan/chain_ends [expr {[llength $bad_ends] == 0}] "chains ending on a synchronizer's first stage: $bad_ends"
 }
 

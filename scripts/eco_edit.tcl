@@ -366,8 +366,8 @@ proc eco_clock_port {net} {
 }
 
 # Each new flop goes right behind the nearest scan flop on the same clock,
-# in a chain that one more flop keeps within the balance limit (percent of
-# the longest chain). Synchronizer stages keep their successors, and the
+# in a chain that one more flop keeps within the balance limit (the spread
+# in percent of the shortest chain, the stricter reading of the limit). Synchronizer stages keep their successors, and the
 # lockup latch keeps its predecessor.
 proc eco_stitch {{balance 2.0}} {
   set chains [eco_chains]
@@ -390,8 +390,8 @@ proc eco_stitch {{balance 2.0}} {
     set open {}
     for {set chain 0} {$chain < [llength $lengths]} {incr chain} {
       set trial [lreplace $lengths $chain $chain [expr {[lindex $lengths $chain] + 1}]]
-      set longest [tcl::mathfunc::max {*}$trial]
-      if {100.0 * ($longest - [tcl::mathfunc::min {*}$trial]) / $longest <= $balance} {
+      set shortest [tcl::mathfunc::min {*}$trial]
+      if {100.0 * ([tcl::mathfunc::max {*}$trial] - $shortest) / $shortest <= $balance} {
         lappend open $chain
       }
     }

@@ -1,7 +1,8 @@
 PYTHON ?= python3
 FLOW_BUILD ?= build/flow
-GATESIM_NETLIST ?= $(FLOW_BUILD)/results/sky130hd/trf/base/6_final.v
-GATESIM_DIR := build/gatesim
+CHECK_VARIANT ?= base
+GATESIM_NETLIST ?= $(FLOW_BUILD)/results/sky130hd/trf/$(CHECK_VARIANT)/6_final.v
+GATESIM_DIR := build/gatesim/$(CHECK_VARIANT)
 GATESIM_SCAN_DIR ?= $(GATESIM_DIR)/scan
 GATESIM_BAD_CHAIN := 3
 GATESIM_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog
