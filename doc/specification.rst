@@ -396,6 +396,8 @@ insertion delay, and its spread by clock gate               ss, tt, ff  reported
 
 The report reads the late arrival of the rising edge at each pin (arrival_max_rise) under the constraints that the flow wrote with the database. These carry the derates of the functional constraints, so every cell and net of the clock path is taken at its late derate of 1.05, and the measured spread is 5% above the spread of nominal arrivals. It is not the launch-to-capture skew of a timed path under on-chip variation, which takes the launch path late and the capture path early and credits their common path. Between two sinks with latencies L1 and L2 and a common path C, that skew exceeds the nominal difference by 0.05 (L1 + L2 - 2C). For the two extreme sinks of route-2's tree, with nominal latencies of 4.67 and 3.48 ns at ss and C = 1.47 ns, this is 0.26 ns. The measured set also leaves out the CLK pins of the clock gates, whose enable paths are timed. Sign-off's setup and hold checks include the skew with on-chip variation on every timed path.
 
+The legalization after the tree moves cells by up to 342 um in the full column (route-13), and on route-14 it had left eight leaf buffers, seven of the gated track branches and one of the formatter's record clock, 102 to 266 um from the centroid of the registers that they drive. The leaf net of track 6 carried 349 fF, its registers' clock pins saw 1.24 ns of slew at ss and 864.7 ps at tt, and the late capture edge made the func mode's hold misses from track 7 into track 6 (-0.243 ns at ss). The timing ECO's func pass (flow/eco_timing.tcl) therefore moves every leaf buffer of a clock net that stands more than TRF_ECO_CLOCK_LEAF_REACH (100 um, Manhattan) from the centroid of its loads to that centroid, legalizes it with the ECO's other cells, and routes its input and output nets again. The hold repair of the same pass still sees those nets with the extraction from before the move, so the figures after it are the sign-off run's.
+
 With the placement estimate the balanced tree meets the clk targets (0.369 ns at ss, 0.132 ns of pin slew at tt, every SRAM pin within 49 um of its driver, run cts-3). No balanced tree has been routed, so the figures with extracted parasitics are open. link_clk misses the slew target at tt (0.166 ns at link_reset_sync/reset_stage2), because one of its leaf nets runs 650 um from its clkbuf_16 near the FIFO's read side to the link reset synchronizer.
 
 Power grid and routing
@@ -431,4 +433,4 @@ trf_eco2     chi2_limit, its flag, quality bit, FIFO column  18     about 65
 
 On the tree database of run route-5 the edit script (scripts/eco_patch.py) adds 108 cells for trf_eco1, 34 of them flops, and 69 more for trf_eco2. The patch names r_a and r_b, which the E3 registers already take, so the new select reads existing nets. The near-wire comparison sits behind the radius multiply-add, whose registers keep only about 0.1 ns of slack at ss, and with placement estimates the edited design misses setup by 9.15 ns at e3_near_wire. A repair of the whole edited design (beyond the 300-cell limit) left it at -2.07 ns, so the comparison in E2 does not meet timing as specified.
 
-The edit stitches each new flop after legalization, right behind the nearest scan flop on the same clock port, in a chain that one more flop keeps within the 2% spread. Otherwise the next nearest chain takes it. On the balanced tree of run route-9 the near-wire update then adds 105 cells and leaves the chains at 1,424 to 1,452 flops (1.93%), and the chi-square flag adds 69 more and leaves them at 1,427 to 1,454 (1.86%). Stitched before legalization and without the limit, all 33 new scan flops of the near-wire update went into one chain (2.26%).
+The edit stitches each new flop after legalization, right behind the nearest scan flop on the same clock port, in a chain that one more flop keeps within the 2% spread. Otherwise the next nearest chain takes it. The spread is the longest chain less the shortest, in percent of the shortest, the stricter of the two readings of the limit; the floorplan check (scripts/check_floorplan.tcl) measures it the same way. On route-13's final layout the edit measured the spread against the longest chain, and the chains ended at 1,424 to 1,453 flops, 1.996% of the longest and 2.04% of the shortest (run eco1-1). The antenna round of an ECO stage repairs only the nets that the revision changed, so that the base's remaining antenna nets take no diodes from the revision's cell budget. On the balanced tree of run route-9 the near-wire update then adds 105 cells and leaves the chains at 1,424 to 1,452 flops (1.93%), and the chi-square flag adds 69 more and leaves them at 1,427 to 1,454 (1.86%). Stitched before legalization and without the limit, all 33 new scan flops of the near-wire update went into one chain (2.26%).

@@ -176,3 +176,6 @@ export GND_NETS_VOLTAGES =
 export TRF_ECO_REPAIRS = hold
 export TRF_ECO_SETUP_MARGIN = 0.05
 export TRF_ECO_HOLD_MARGIN = 0.05
+# Clock leaf buffers further than this (um) from their loads' centroid are
+# moved to it in the func pass (flow/eco_timing.tcl).
+export TRF_ECO_CLOCK_LEAF_REACH = 100

@@ -108,6 +108,81 @@ if {$pass eq "shift-hold"} {
   write_db $::env(TRF_ECO_OUT_ODB)
   exit
 }
+# Clock leaf buffers far from their registers (func pass)
+# The legalization after the tree moves cells by up to 342 um in the full
+# column (route-13), and some leaf buffers of the gated track branches were
+# left 190 to 270 um from the registers that they drive. On route-14 the
+# leaf net of track 6 then carried 349 fF, its registers' clock pins saw
+# 1.24 ns of slew at ss and 864.7 ps at tt, and the late capture edge made
+# the hold misses from track 7 into track 6. Each leaf buffer of a clock net
+# (every load a register or gate, no buffer and no macro) that stands more
+# than TRF_ECO_CLOCK_LEAF_REACH um (Manhattan) from the centroid of its
+# loads goes to that centroid, and the legalization below finds it the
+# nearest free site; its input and output nets are routed again. 0 leaves
+# the tree as it is.
+set relocated [dict create]
+set reach [expr {[info exists ::env(TRF_ECO_CLOCK_LEAF_REACH)] ? $::env(TRF_ECO_CLOCK_LEAF_REACH) : 0}]
+if {$reach > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  foreach inst [$block getInsts] {
+    if {![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output "NULL"
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set output [$iterm getNet]
+      }
+    }
+    if {$output eq "NULL" || [$output getSigType] ne "CLOCK"} {
+      continue
+    }
+    set leaf 1
+    set loads 0
+    set sum_x 0
+    set sum_y 0
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      set master [$load getMaster]
+      if {[$master isBlock] || [string match sky130_fd_sc_hd__clk* [$master getName]]
+          || [string match sky130_fd_sc_hd__dlygate* [$master getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$iterm getAvgXY] ok x y
+      if {!$ok} {
+        set box [$load getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+      }
+      incr sum_x $x
+      incr sum_y $y
+      incr loads
+    }
+    if {!$leaf || $loads == 0 || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set width [expr {[$box xMax] - [$box xMin]}]
+    set height [expr {[$box yMax] - [$box yMin]}]
+    set center_x [expr {$sum_x / $loads}]
+    set center_y [expr {$sum_y / $loads}]
+    set distance [expr {(abs(([$box xMin] + [$box xMax]) / 2 - $center_x)
+                         + abs(([$box yMin] + [$box yMax]) / 2 - $center_y)) / double($dbu)}]
+    if {$distance <= $reach} {
+      continue
+    }
+    $inst setLocation [expr {$center_x - $width / 2}] [expr {$center_y - $height / 2}]
+    dict set relocated [$inst getName] 1
+    utl::info FLW 980 [format "clock leaf buffer %s moved from %.1f um off the centroid of its %d loads" \
+        [$inst getName] $distance $loads]
+  }
+  utl::info FLW 981 "[dict size $relocated] clock leaf buffers moved toward their loads (reach $reach um)"
+}
+
 # TRF_ECO_REPAIRS names the func pass's repairs, of design (slew and
 # capacitance), setup and hold, in that order.
 foreach repair $::env(TRF_ECO_REPAIRS) {
@@ -155,6 +230,7 @@ foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $old_master $name]
       && ![dict exists $prior $name]
+      && ![dict exists $relocated $name]
       && [dict get $old_master $name] eq [[$inst getMaster] getName]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
@@ -213,7 +289,11 @@ detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
 # antenna diodes in free sites for the rerouted nets, as in the route stage
 global_route -start_incremental
 set ::env(TRF_ANTENNA_REPORT) $::env(REPORTS_DIR)/5_4_eco_antenna_before_diodes.rpt
-source flow/antenna_diodes.tcl
+# a failure inside the repair prints its Tcl trace before it stops the stage
+if {[catch {source flow/antenna_diodes.tcl} message options]} {
+  puts $::errorInfo
+  return -options $options $message
+}
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_diodes.rpt
 if {[llength $::trf_diode_nets]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt \
