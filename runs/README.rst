@@ -316,3 +316,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - clean (sign-off)
      - 834,560 (sign-off)
      - route-14.rst
+   * - eco-2
+     - c800cdc (timing ECO with the clock leaf move of 958e465); feed points and pending rows renewed after it
+     - the route stage's timing ECO on route-14 (shift-mode hold, then func hold with 8 clock leaf buffers moved, 71 diodes, channel pieces removed) and the final steps, adopted as the base's final layout; sign-off SIGNOFF OPEN, 25 passed
+     - -2.096 (sign-off, extracted)
+     - -186.9 (sign-off)
+     - +0.020 (sign-off, every mode and corner)
+     - 0
+     - clean (sign-off)
+     - 834,868 (sign-off)
+     - eco-2.rst

@@ -2,17 +2,17 @@ name,figure,value
 trf,bench_cycles_per_track,72
 trf,bench_workload_end_ns,973203
 trf,bench_workload_start_ns,73203.1
-trf,cell_area_um2,865454
+trf,cell_area_um2,834868
 trf,core_area_um2,3.23365e+06
 trf,die_area_um2,3.31173e+06
 trf,excepted_endpoints,260
 trf,exceptions,12
-trf,hold_slack_ns,-1.73428
+trf,hold_slack_ns,0.01972
 trf,max_delays_ns,28.5
 trf,period_ns,12.5
-trf,power_mw,146.182
-trf,setup_slack_ns,-9.03198
-trf,synth_cells,97187
+trf,power_mw,136.54
+trf,setup_slack_ns,-2.09598
+trf,synth_cells,97191
 trf,timed_endpoints,38996
 trf,tracks_per_us,1.11111
-trf,wire_length_um,3.56567e+06
+trf,wire_length_um,3.54345e+06

@@ -2,41 +2,45 @@
 
 morava-trf is the drift-time calibration refitter of the straw-tracker sector chip. It takes track candidates from the pattern finder, refits each with a two-parameter Kalman filter over up to 32 hits and four passes, using a calibrated drift radius table, and sends a 128-bit record for every candidate to the DAQ link. It is one flat block in sky130hd at 80 MHz with six 512x32 SRAM macros, written in SystemVerilog and laid out with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![placed design, units coloured](runs/placed_units.png)
+![base layout after the timing ECO](runs/eco-2_layout.png)
 
-The picture shows the placed design (run place-5, floorplan B of runs/README.rst): the two SRAM stacks in grey, the refit engine in red, the scheduler's contexts in orange, the configuration registers in blue, ingest in green, and the port logic, formatter and record FIFO in the south strip below the stacks.
+The picture is the base revision's final layout of run eco-2 (not signed off): the two SRAM stacks at the sides, the logic in the center column between them and in the south strip below them.
 
 ## Status
 
-The last full sign-off run is signoff-1 (runs/signoff-1.rst), whose verdict was SIGNOFF FAIL, so nothing is signed off. The floorplan was then revised for closure. Its latest build is route-14 (runs/route-14.rst; commit 1b35eef for the floorplan to detailed routing, 44e168d for the antenna diodes, from which this README's route-14 figures come): a full-height VGND strap in each outer strip, global route with no overflow, detailed routing with no markers, and 1,155 antenna diodes in free sites without moving a cell, which cut the antenna nets from 767 to 220 and routed again to no markers. The sign-off command judged that layout before the timing ECO (`signoff run signoff/trf.toml -D variant=r14`, the route stage's database taken through the flow's final steps in a folder of its own) with SIGNOFF FAIL: 22 checks passed, routing and DRC among them; the record check failed on figures that moved from signoff-1's, and grid, antenna, IR, LVS, slack, clocks and electrical stay open with their pending rows. Route-13's 359 cut-off VGND pins are connected now; 26 floating strap pieces over the upper channels took their place, and the timing ECO removes them. The route stage now ends with the timing ECO (hold in the shift mode, then in the func mode); its run on route-14 and the sign-off run of the base after it had not ended when this README was written. The bar for detailed routing (setup with global-route parasitics within about 0.1 ns) stays listed as missed by four attempts, best -2.177 ns in route-9. The functional ECOs' sign-off runs, the hand-off of a routed revised layout and the release have not run. Rows marked with a run name come from that run, whose commit runs/README.rst gives, and the mutants row from the mutants run of commit 99eb58c.
+The base revision's final layout is route-14 (the full build of the revised floorplan, runs/route-14.rst) with the route stage's timing ECO (run eco-2, runs/eco-2.rst; scripts of commit c800cdc). The sign-off command judged it with `signoff run signoff/trf.toml -j 6 --record` in this checkout's build folder: **SIGNOFF OPEN**, 25 checks passed, open: antenna, slack (setup), clocks (clock pin slew) and electrical (slew and capacitance), each with its row in signoff/pending. That run renewed runs/signoff.csv. It is not a clean-checkout `make signoff`: the layout was built by the flow's stages in earlier sessions and the ECO's result was copied into the base folder from a trial folder (runs/eco-2.rst), so the issue's closing run has not been made. Nothing is signed off. The timing ECO moved eight clock leaf buffers to their registers, which cleared every hold and removal miss in both modes and track 6's clock slew, and removed the floating strap pieces, so the grid, LVS and the static drop (0.20% on VPWR, 0.27% on VGND) now pass. The project's own checks on that layout: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run, the pictures and `make handoff-base` pass; `make clock-report` fails on clk skew (0.774 ns) and link_clk pin slew (0.181 ns), both listed. The near-wire revision's physical stage (`make eco1`) was running on this base when this README was written; see Open.
+
+Figures below name their run; eco-2's come from the sign-off run above, at commit c800cdc for the layout.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput | at least 1.1 tracks per us | 1.111 (72.0 cycles per track) | signoff-1, bench `test=workload` |
-| testbench, gate-level runs | every run passes | 13 of 13, gatesim 18 of 18 | signoff-1 |
-| mutants | 26 of 30 and 14 of 20 | 27 of 30, 19 of 20 | `make mutants` at 99eb58c |
-| coverage | 90% of lines and branches | 98.7% of lines, 97.7% of branches | signoff-1 |
-| equivalence, crossings, constraints | pass | pass | signoff-1 |
-| cells | 76,000 planned, at most 1.5 times | 97,187 | signoff-1, synthesis |
+| throughput | at least 1.1 tracks per us | 1.111 (72.0 cycles per track) | eco-2 sign-off, bench `test=workload` |
+| testbench, gate-level runs | every run passes | 13 of 13, gatesim 18 of 18 | eco-2 sign-off |
+| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 19 of 20 at 99eb58c) | eco-2 sign-off, `make mutants` |
+| coverage | 90% of lines and branches | pass | eco-2 sign-off |
+| equivalence, crossings, constraints, exceptions | pass | pass | eco-2 sign-off |
+| cells | 76,000 planned, at most 1.5 times | 97,191 | eco-2 sign-off, synthesis |
 | utilization at the start | 44% | 43.9% | scripts/check_floorplan.tcl |
-| center column at the start | at most 50% | 59.1% after placement repair (listed) | route-4, scripts/check_floorplan.tcl |
+| center column | at most 50% | 59.1% after placement repair (route-4), 64.2% of placed cells in the final layout (listed) | scripts/check_floorplan.tcl |
 | aspect ratio | 1.5:1 | 1.499 | scripts/check_floorplan.tcl |
-| setup at ss, 1.60 V, 100 C, OCV | 0 | -2.002 ns, 313 endpoints, before the timing ECO (listed); -1.431 ns in route-13, -9.032 ns in signoff-1 | route-14 sign-off |
-| hold | 0 | -0.243 ns at ss and -0.163 ns at ff in the func mode, -0.365 ns of hold and -0.695 ns of removal at ss in the shift mode, before the timing ECO (listed) | route-14 sign-off |
-| slew and capacitance | Liberty and SDC limits | 864 and 251 pins over at ss, no repair after the tree (listed) | route-14 sign-off |
-| clock pin slew at tt | 150 ps | 864.7 ps on 15 pins of track 6's gated branch (listed) | route-14 sign-off |
-| clock skew at ss, registers and SRAM pins | 0.5 ns | 2.231 ns on clk (listed); 0.369 ns on the balanced tree with placement estimates | signoff-1, cts-3, `make clock-report` |
-| SRAM clock pin to its driver | 100 um | 107 to 831 um, eight pins (listed); every pin within 49 um on the balanced tree | signoff-1, cts-3, `make clock-report` |
-| global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 324 after 71 iterations; 0 at 0.35 and 0.30, then 156 after the repair at global route | route-4, route-10 |
-| setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns (TNS -380.8 ns, 441 endpoints), missed by four attempts (listed) | route-9 |
-| nets with a global-route detour of more than 200 um, before detailed routing | none | 171 beyond the shortest tree of their pins | route-10, `make route-detours` |
-| detailed routing | no markers | 0 from the router after 17 iterations, and after the diodes' reroute; routing check passed | route-14 |
-| antennas | clean | 220 nets after 1,155 diodes (767 before) (listed) | route-14 sign-off |
-| power grid, static IR drop | one piece, 3% per rail | VGND: 26 floating strap pieces over the upper channels (listed), removed by the timing ECO; VPWR passed, VGND not measured | route-14 sign-off |
-| DRC | clean | clean, fill in the GDS (density not checked by the deck) | route-14 sign-off |
-| LVS | clean | VGND in 27 pieces, the floating channel pieces (listed), no short | route-14 sign-off |
-| power | reported | 136.5 mW | route-14 sign-off |
-| scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | signoff-1 |
+| setup at ss, 1.60 V, 100 C, OCV | 0 | -2.096 ns, 311 endpoints, 186.9 ns in all (listed) | eco-2 sign-off |
+| hold, removal | 0 | +0.020 ns worst, every mode and corner | eco-2 sign-off |
+| slew and capacitance | Liberty and SDC limits | 878 and 252 pins over at ss (listed) | eco-2 sign-off |
+| clock pin slew at tt | 150 ps | 170.7 ps on 10 link_clk pins (listed) | eco-2 sign-off |
+| clock skew at ss, registers and SRAM pins | 0.5 ns | 0.774 ns on clk, 0.705 ns over registers alone (listed) | eco-2, `make clock-report` |
+| SRAM clock pin to its driver | 100 um | every pin within it | eco-2, `make clock-report` |
+| port skew | 0.5 ns (func) | 0.115 ns on clk, 0.062 ns on link_clk at ss | eco-2 sign-off |
+| global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 0 at 0.35 and 0.30; 324 at the plan's reserves (route-4) | route-14, route-4 |
+| setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns, missed by four attempts (listed) | route-9 |
+| detailed routing | no markers | 0; routing check passed | eco-2 sign-off |
+| antennas | clean | 199 nets (listed) | eco-2 sign-off |
+| power grid | one piece per net | pass | eco-2 sign-off |
+| static IR drop | 3% per rail | VPWR 0.20% (3.54 mV), VGND 0.27% (4.93 mV) | eco-2 sign-off |
+| DRC | clean | clean, fill in the GDS (density not checked by the deck) | eco-2 sign-off |
+| LVS | clean | clean | eco-2 sign-off |
+| power | reported | 136.5 mW at tt | eco-2 sign-off |
+| scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | eco-2, `make scan-shift`, `scan-shift-bad`, `reset-x` |
+| ECO 1: cells added, moved; chains | 150, 300; within 2% | 108, 0; 1,424 to 1,452 (1.97% of the shortest) | eco1-2 (stage log) |
 
 ## RTL freeze
 
@@ -68,24 +72,28 @@ Closed:
 - The ECO edit stitches the new flops after legalization and keeps the chains within 2%, and traces clock roots through the balanced tree's delay cells.
 - The near-wire revision's edit in 108 cells and the chi-square flag's in 69 (limit 150 each), on route-5's tree database.
 - Both later revisions as patches on copies of the RTL, model and testbench (eco/), with their bench runs and mutants passing and their sign-off configurations (signoff/trf_eco1.toml, signoff/trf_eco2.toml).
-- `make handoff` and the hand-off checks, tried on signoff-1's database.
+- `make handoff` and the hand-off checks (first tried on signoff-1's database).
 - A full-height strap of the net that the regular pitch leaves out in each outer strip (flow/pdn.tcl), which connects route-13's 359 cut-off VGND pins (route-14).
 - Antenna repair with diodes in free sites after detailed routing, sized from the technology's ratio tables and moving no cell (flow/antenna_diodes.tcl): 766 to 233 nets on route-13's layout (antenna-1) and 767 to 220 on route-14, each rerouted to no markers.
 - The timing ECO runs in the route stage, hold in the shift mode on its own constraints first, then the func mode, with the port budgets counted from the mean clock arrival in both (eco-1).
+- The timing ECO on route-14 (eco-2): hold and removal pass in both modes at every corner, the clock leaf buffers that legalization had left 102 to 266 um from their registers stand beside them, and track 6's 864.7 ps of clock slew and the hold misses that it caused are gone.
+- The grid is one piece per net and LVS is clean: the floating strap pieces over the channels are removed (flow/pdn_channels.tcl), and the feed points leave them out (scripts/feed_points.tcl). The static drop is measured: 0.20% on VPWR and 0.27% on VGND, against 3% (eco-2).
+- `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It has not yet run from a clean checkout.
+- `make handoff-base` on the base of eco-2: every view written and checked, and the integration notes carry its pins, clock figures, clock-to-output delays, power and drop.
+- The ECO stages' chain spread is measured against the shortest chain, and their antenna round repairs only the revision's own nets.
 
 Open:
-- A clean-checkout `make signoff` of the revised floorplan (signoff-2). The latest routed layout is route-14, judged before the timing ECO with SIGNOFF FAIL (runs/route-14.rst). Setup at ss is -2.002 ns on 313 endpoints, in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers; route-13's layout read -1.431 ns, and why route-14 reads 0.57 ns worse (its 1,155 diodes load 582 nets) was not traced. No build has met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns), which four attempts missed, best -2.177 ns in route-9, because every multiply-add stage of the engine is deeper than the period allows with the global-route estimate's pin wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow. route-14's route stage ran in two parts: its hook stopped after detailed routing on a variable the flow erases (fixed), and the rest ran from the saved database.
-- The repair after the tree. The repair at global route left overflow in the reroute every time (route-6, route-7, route-10, route-11), so it is off. The timing ECO's slew, capacitance and setup repair on route-13's layout changed 2,710 cells, rerouted 6,264 nets and left 68,520 markers after the first routing pass (eco-1), so the ECO repairs hold only, and route-14's 864 slew and 251 capacitance pins over at ss stay listed. Their repair belongs before detailed routing in a form that the global route can absorb.
-- Antennas: 220 nets after the diodes (route-14). About 180 pins need more than the 8 diodes a pin may take, among them SRAM inputs on channel routes with ratios up to 40,131, which no number of diodes repairs; they need the wire broken by a layer change near the pin, which `repair_antennas -jumper_only` did not do (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
-- The grid: route-13's 359 cut-off VGND pins are connected by the strip straps (route-14); 26 floating VGND strap pieces over the upper channels are removed by flow/pdn_channels.tcl at the end of the timing ECO, which has not yet been judged by sign-off, and that script belongs in the floorplan's grid step with the next full build. VGND's static drop has not been measured.
-- The shift mode's hold and removal misses (route-14: -0.365 and -0.695 ns at ss) go to the timing ECO's shift pass, which on route-13 took its -1.739 ns to +0.052 ns with 90 buffers (eco-1); sign-off has not judged a layout after it. Track 6's gated clock branch has 15 clock pins over 150 ps (864.7 ps at tt): in route-13 its leaf buffer stood about 200 um from its sinks, and the legalization after the tree moved a cell by up to 342.1 um; the tree's buffer placement in the full column is not yet repaired.
+- The issue's closing run: a clean-checkout `make signoff SIGNOFF_ARGS=--record` of the base and both revisions. It was not run, since a full build takes about five hours on this machine before the sign-off runs. The base's sign-off (SIGNOFF OPEN) ran in this checkout's build folder on the layout of route-14 and eco-2.
+- Setup at ss: -2.096 ns on 311 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers (eco-2). No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow.
+- Slew and capacitance: 878 and 252 pins over at ss (eco-2), mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
+- Antennas: 199 nets (eco-2). 193 pins need more than the 8 diodes a pin may take, among them SRAM inputs on channel routes with ratios up to 40,131, which need the wire broken by a layer change near the pin; `repair_antennas -jumper_only` inserted none (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
+- Clock pin slew: ten link_clk pins at up to 170.7 ps at tt (limit 150 ps). The leaf clkbuf_4_1__f_link_clk drives the record FIFO's registers and, 636 um away, the buffer that flow/clock_balance.tcl placed for the far link_clk loads; that buffer needs a branch of its own (eco-2). Clock skew at ss over registers and SRAM pins is 0.774 ns against 0.5 ns (`make clock-report`, eco-2).
+- flow/pdn_channels.tcl runs at the end of the timing ECO and belongs in the floorplan's grid step; it moves there with the next full build, which rebuilds every stage.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
-- Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (13,192, 7,851 and 324 tracks of overflow in route-2, route-3 and route-4), so the flow keeps route-1's 0.35 and 0.30. The congestion picture of route-4 (runs/route-4_congestion.png) shows the column at 80 to 100% from top to bottom.
-- The clock targets with routed parasitics: `make clock-report` has not run on route-13 or route-14. With placement estimates the balanced tree with the link_clk buffers passes it at all three corners (cts-4).
-- The ECO room: rooms at the centroids of whole unit groups lay 570 to 920 um from the registers that the near-wire revision changes, so none is reserved until it can be placed at those registers (review R32), and the south strip's route budget (R31).
-- Every sign-off miss of route-14 stands in signoff/pending with its figure.
-- The physical ECO stages of both revisions (`make eco1`, `make eco2`) have not run end to end on the base. On route-13's final layout the near-wire update's stage added 108 cells (limit 150), moved none (limit 300), rerouted 244 nets to no markers in eight iterations, and was stopped in its antenna round (eco1-1); its scan chains ended 2.04% apart (1,453 against 1,424, limit 2%), because the stitch joined 29 of the 34 new flops to the nearest chain, and that stays listed. The near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). ECO 2's stage, both revisions' sign-off runs, the hand-off views of a routed layout of the revised floorplan, and release 1.0 are open.
-- The timing ECO is the route stage's last step (5_4_shift.odb, then 5_route.odb). On route-14 its shift pass put in 9 hold buffers and its func pass found no hold miss; that run and the base's sign-off run after it had not ended at this commit.
+- Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
+- The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
+- The later revisions' physical stages on the base of eco-2: see the Status section for what ran. The near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). The hand-off of the revision with both ECOs and release 1.0 are open.
+- Every sign-off miss stands in signoff/pending with its figure.
 
 ## Size
 
@@ -106,17 +114,18 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make synth`, `floorplan`, `place` | the flow up to placement, in build/flow |
 | `make check-floorplan` | floorplan and scan targets on the placed design |
 | `make routed`, `route`, `final` | the flow through detailed routing and antenna diodes (5_3_routed.odb), then the timing ECO in the shift and func modes on the extracted database (5_route.odb), then GDS |
-| `make signoff` | the flow to GDS, `signoff run signoff/trf.toml` and the project's own checks (`SIGNOFF_ARGS=--record` renews runs/signoff.csv) |
-| `make scan-shift`, `scan-shift-bad`, `reset-x` | scan shift and four-state reset simulations of the final netlist |
+| `make signoff` | the flow to GDS for the base, `make eco1` and `make eco2`, `signoff run` on signoff/trf.toml, trf_eco1.toml and trf_eco2.toml (build/signoff/<variant>), and the project's own checks on each final layout (`SIGNOFF_ARGS=--record` renews runs/signoff.csv, `--release` applies the release bars) |
+| `make scan-shift`, `scan-shift-bad`, `reset-x` | scan shift and four-state reset simulations of the final netlist (CHECK_VARIANT=eco1 or eco2 for a revision) |
 | `make clock-report` | clock insertion and skew at each corner, SRAM clock pins included |
 | `make pictures` | layout and congestion pictures of the final database |
 | `make handoff` | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner and the SDC of each mode, in build/handoff/base and build/handoff/eco2 (below) |
 | `make stage-area` | standard-cell area after each saved stage, with diodes, tree, hold and repair cells |
-| `make eco1`, `eco2` | the physical ECO stages on the base's and ECO 1's final databases (not yet run end to end) |
+| `make eco1`, `eco2` | the physical ECO stages on the base's and ECO 1's final databases |
 | `make eco1-src`, `eco2-src` | copies of the RTL, model and testbench with the revisions' patches, in build/eco |
 | `make eco1-bench`, `eco2-bench`, `eco1-mutants`, `eco2-mutants` | the sign-off command's bench and mutants on those copies |
 | `make route-detours` | nets whose global route runs over 200 um beyond their pins' span |
 | `make parasitics-compare` | mean wire capacitance by net span with placement and global-route estimates and with extraction, on the routed database (COMPARE_STAGE) |
+| `make feed-points` | regenerates signoff/trf.feeds.toml, the static-drop feed points, from the floorplan without the channel pieces that the final grid drops |
 | `make early` | `signoff run --early` on the placed database |
 | `make ci` | what CI runs (.ci/run) |
 
