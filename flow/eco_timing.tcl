@@ -301,21 +301,8 @@ if {[llength $::trf_diode_nets]} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 
-# The placer's grid dates from the legalization above, so the diodes placed
-# since then are read in again, with every other cell locked, before the
-# filler cells go in; otherwise the fillers overlap them (DPL-0033 on 71
-# diodes in the trial of the clock leaf move).
-set held {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
-    $inst setPlacementStatus LOCKED
-    lappend held $inst
-  }
-}
-detailed_placement
-foreach inst $held {
-  $inst setPlacementStatus PLACED
-}
+# the placer reads the diodes placed since the legalization in again
+source flow/place_refresh.tcl
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

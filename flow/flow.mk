@@ -148,7 +148,7 @@ $(FLOW_RESULTS)/5_4_shift.odb: $(FLOW_ROUTED) $(FLOW_ECO_SPEF) flow/eco_timing.t
 	test -s $@
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_4_shift.odb $(FLOW_ECO_SPEF) flow/eco_timing.tcl \
-    flow/antenna_diodes.tcl flow/pdn_channels.tcl constraints/func.sdc $(FLOW_BUILD)/stamps/eco.vars
+    flow/antenna_diodes.tcl flow/pdn_channels.tcl flow/place_refresh.tcl constraints/func.sdc $(FLOW_BUILD)/stamps/eco.vars
 	rm -f $@
 	$(FLOW_ORFS) run RUN_SCRIPT=flow/eco_timing.tcl RUN_LOG_NAME_STEM=5_4_eco_timing \
 	    TRF_ECO_PASS=func TRF_ECO_ODB=5_4_shift.odb TRF_ECO_SDC=5_route.sdc \
