@@ -326,3 +326,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - clean (sign-off)
      - 834,868 (sign-off)
      - eco-2.rst
+   * - eco1-2
+     - ce07ea9
+     - make eco1 on the base of eco-2: 108 cells, 0 moved, chains within 1.97%, 247 nets routed to 0 markers; 110 antenna diodes bring the cells added to 218 (limit 150); reroute after the diodes, final steps and sign-off not ended at the record
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 before the diodes
+     - not run
+     - eco1-2.rst
