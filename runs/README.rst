@@ -328,11 +328,11 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - eco-2.rst
    * - eco1-2
      - ce07ea9
-     - make eco1 on the base of eco-2 to its final layout: 108 cells, 0 moved, chains within 1.97%, 247 nets routed to 0 markers; 110 antenna diodes bring the cells added to 218 (limit 150); sign-off of trf_eco1 not ended at the record (DRC and verdict)
+     - make eco1 on the base of eco-2 to its final layout: 108 cells, 0 moved, chains within 1.97%, 247 nets routed to 0 markers; 110 antenna diodes besides (not counted by sign-off); sign-off of trf_eco1 SIGNOFF FAIL, 25 passed (hold had no row; a stale cells-added row)
      - -11.191 (sign-off, extracted)
      - -321.5 (sign-off)
      - -0.044 at ss, -0.089 at ff (sign-off)
      - not run
      - 0 (router)
-     - not read
+     - 836,964 (sign-off)
      - eco1-2.rst
