@@ -41,6 +41,14 @@ utl::info FLW 951 "[llength $::eco_cells] cells added, [llength $::eco_registers
 eco_legalize
 eco_stitch
 utl::info FLW 952 "scan chains [join $chains_before { }] before, [join [eco_chain_lengths] { }] after"
+# Delay cells where a stitched scan input misses hold by the estimate, then
+# the placer legalizes them beside their inputs. The margin is 0.05 ns of
+# hold margin, as in the route stage's repair, and 0.20 ns for the estimate.
+set hold_cells [eco_scan_hold 0.25]
+utl::info FLW 986 "[llength $hold_cells] delay cells on scan inputs: $hold_cells"
+if {[llength $hold_cells]} {
+  eco_legalize
+}
 lassign [eco_destroy_changed_wires] changed moved rerouted
 utl::info FLW 953 "$changed cells new or moved ($moved moved), [llength $rerouted] nets to route again"
 set channel [open $::env(REPORTS_DIR)/5_5_${eco}_nets.txt w]

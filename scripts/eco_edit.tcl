@@ -367,9 +367,15 @@ proc eco_clock_port {net} {
 
 # Each new flop goes right behind the nearest scan flop on the same clock,
 # in a chain that one more flop keeps within the balance limit (the spread
-# in percent of the shortest chain, the stricter reading of the limit). Synchronizer stages keep their successors, and the
-# lockup latch keeps its predecessor.
-proc eco_stitch {{balance 2.0}} {
+# in percent of the shortest chain, the stricter reading of the limit).
+# Synchronizer stages keep their successors, and the lockup latch keeps its
+# predecessor. A scan flop on another clock leaf counts leaf_penalty um
+# farther, because the skew between two leaves falls on the scan hold check
+# (eco1-2: the near-wire update's flop behind a gated branch's flop on a leaf
+# 0.31 ns later missed hold by 0.089 ns at ff). The scan inputs that the
+# stitch connects are kept for the hold check (eco_scan_hold).
+proc eco_stitch {{balance 2.0} {leaf_penalty 100.0}} {
+  set ::eco_scan_inputs {}
   set chains [eco_chains]
   set lengths [lmap flops $chains {llength $flops}]
   set flops {}
@@ -382,7 +388,8 @@ proc eco_stitch {{balance 2.0}} {
       if {[regexp {__dlxtn_} [[[$successor getInst] getMaster] getName]]} {
         continue
       }
-      lappend flops [list $inst $chain [eco_clock_port [[$inst findITerm CLK] getNet]] [eco_center $inst]]
+      set leaf [[$inst findITerm CLK] getNet]
+      lappend flops [list $inst $chain [eco_clock_port $leaf] [eco_center $inst] $leaf]
     }
   }
 
@@ -395,15 +402,19 @@ proc eco_stitch {{balance 2.0}} {
         lappend open $chain
       }
     }
-    set clock [eco_clock_port [[$inst findITerm CLK] getNet]]
+    set leaf [[$inst findITerm CLK] getNet]
+    set clock [eco_clock_port $leaf]
     set here [eco_center $inst]
     set best ""
     foreach flop $flops {
-      lassign $flop other chain other_clock point
+      lassign $flop other chain other_clock point other_leaf
       if {$other_clock ne $clock || $chain ni $open} {
         continue
       }
       set distance [eco_distance $here $point]
+      if {$other_leaf ne $leaf} {
+        set distance [expr {$distance + $leaf_penalty}]
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $other
         set best_chain $chain
@@ -424,9 +435,73 @@ proc eco_stitch {{balance 2.0}} {
     }
     $successor disconnect
     $successor connect $output
+    lappend ::eco_scan_inputs [$inst findITerm SCD] $successor
     lset lengths $best_chain [expr {[lindex $lengths $best_chain] + 1}]
-    lappend flops [list $inst $best_chain $clock $here]
+    lappend flops [list $inst $best_chain $clock $here $leaf]
   }
+}
+
+proc eco_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+# Scan hold: the scan inputs that the stitch connected (each new flop's own
+# and the one that now follows it) are timed with the scan enable and the
+# test mode held high, as in the shift mode, at both corners with placement
+# parasitics. Each input with less than margin ns of hold slack gets a delay
+# cell in front of it, at most rounds cells in a row. The margin covers the
+# sign-off's own hold margin and the difference between the placement
+# estimate and extraction: on eco1-2's placed database the estimate put the
+# launch clock of the worst scan input 0.18 ns later at ss than extraction
+# did. The func mode holds the scan enable low, so the cells do not lie on
+# its paths.
+proc eco_scan_hold {margin {cell sky130_fd_sc_hd__dlygate4sd3_1} {rounds 3}} {
+  set scan_ports [get_ports {scan_en scan_mode}]
+  set_case_analysis 1 $scan_ports
+  set added {}
+  # the last round only times the inputs
+  for {set round 0} {$round <= $rounds} {incr round} {
+    estimate_parasitics -placement
+    set short {}
+    foreach iterm [lsort -unique $::eco_scan_inputs] {
+      set name [eco_pin_name $iterm]
+      set pin [get_pins -quiet $name]
+      if {[llength $pin] != 1} {
+        utl::error FLW 982 "scan input $name is not one pin in the timing graph"
+      }
+      set slack [get_property $pin slack_min]
+      if {![string is double -strict $slack]} {
+        utl::error FLW 983 "scan input $name has no hold slack ($slack)"
+      }
+      utl::info FLW 984 "round $round: scan input $name hold slack [format %.3f $slack] ns"
+      if {$slack < $margin} {
+        lappend short $iterm
+      }
+    }
+    if {![llength $short] || $round == $rounds} {
+      break
+    }
+    foreach iterm $short {
+      set name "${::eco}_scan_hold_[llength $added]"
+      eco_cell $name $cell delay
+      set delay [$::eco_block findInst $name]
+      set input [$iterm getNet]
+      set output [eco_net "$name.x"]
+      eco_connect $delay A $input
+      eco_connect $delay X $output
+      $iterm disconnect
+      $iterm connect $output
+      $delay setLocation {*}[[$iterm getInst] getLocation]
+      $delay setPlacementStatus PLACED
+      lappend added $name
+    }
+  }
+  if {[llength $short]} {
+    utl::warn FLW 985 "[llength $short] scan inputs keep less than $margin ns of hold slack after $rounds rounds"
+  }
+  set_case_analysis 0 $scan_ports
+  estimate_parasitics -placement
+  return $added
 }
 
 # Cells whose outputs the edit left without loads, removed until none is left.
