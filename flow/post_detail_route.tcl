@@ -11,7 +11,10 @@ if {$::env(TRF_DRT_ANTENNA_DIODES)} {
   source flow/pre_route.tcl
   global_route -start_incremental
   set ::env(TRF_ANTENNA_REPORT) $::env(REPORTS_DIR)/5_2_antenna_before_diodes.rpt
-  source flow/antenna_diodes.tcl
+  # The flow sources this hook inside a procedure, and the repair's own
+  # procedures read its settings as globals, so it runs at the global level
+  # (the first make from a clean checkout stopped here: can't read "block").
+  uplevel #0 {source flow/antenna_diodes.tcl}
   global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_diodes.rpt
   detailed_route {*}$::all_args
 }
