@@ -336,3 +336,23 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 0 (router)
      - 836,964 (sign-off)
      - eco1-2.rst
+   * - eco1-3
+     - fd52cf1
+     - make eco1 on the base of eco-2 with delay cells on the stitched scan inputs: 124 cells (16 of them delay cells), 0 moved, chains within 1.97%, 263 nets routed to 0 markers, 110 antenna diodes besides; sign-off of trf_eco1 SIGNOFF OPEN, 26 passed (hold passes; setup, slew, capacitance, clock slew and antennas listed)
+     - -11.437 (sign-off, extracted)
+     - -322.8 (sign-off)
+     - +0.020 (sign-off, every mode and corner)
+     - not run
+     - clean (sign-off)
+     - 837,124 (sign-off)
+     - eco1-3.rst
+   * - clean-1
+     - 52e929f (clean clone), fast-forwarded to fd52cf1 and 8527af2
+     - make signoff from a clean checkout at 8 threads: synthesis to detailed routing as in route-14 (65,089 markers to 0 in 17 iterations), then stopped in the route hook (can't read "block"); fixed in 8527af2 and started again from global routing
+     - not reached
+     - not reached
+     - not reached
+     - 0 (as route-14)
+     - 0 markers (router)
+     - not reached
+     - clean-1.rst

@@ -19,17 +19,17 @@ trf,wire_length_um,3.54345e+06
 trf_eco1,bench_cycles_per_track,72
 trf_eco1,bench_workload_end_ns,973203
 trf_eco1,bench_workload_start_ns,73203.1
-trf_eco1,cell_area_um2,836964
+trf_eco1,cell_area_um2,837124
 trf_eco1,core_area_um2,3.23365e+06
 trf_eco1,die_area_um2,3.31173e+06
 trf_eco1,excepted_endpoints,260
 trf_eco1,exceptions,12
-trf_eco1,hold_slack_ns,-0.088806
+trf_eco1,hold_slack_ns,0.01972
 trf_eco1,max_delays_ns,28.5
 trf_eco1,period_ns,12.5
-trf_eco1,power_mw,137.087
-trf_eco1,setup_slack_ns,-11.1908
+trf_eco1,power_mw,137.094
+trf_eco1,setup_slack_ns,-11.4367
 trf_eco1,synth_cells,98788
 trf_eco1,timed_endpoints,39198
 trf_eco1,tracks_per_us,1.11111
-trf_eco1,wire_length_um,3.59483e+06
+trf_eco1,wire_length_um,3.59566e+06
