@@ -434,3 +434,13 @@ trf_eco2     chi2_limit, its flag, quality bit, FIFO column  18     about 65
 On the tree database of run route-5 the edit script (scripts/eco_patch.py) adds 108 cells for trf_eco1, 34 of them flops, and 69 more for trf_eco2. The patch names r_a and r_b, which the E3 registers already take, so the new select reads existing nets. The near-wire comparison sits behind the radius multiply-add, whose registers keep only about 0.1 ns of slack at ss, and with placement estimates the edited design misses setup by 9.15 ns at e3_near_wire. A repair of the whole edited design (beyond the 300-cell limit) left it at -2.07 ns, so the comparison in E2 does not meet timing as specified.
 
 The edit stitches each new flop after legalization, right behind the nearest scan flop on the same clock port, in a chain that one more flop keeps within the 2% spread. Otherwise the next nearest chain takes it. The spread is the longest chain less the shortest, in percent of the shortest, the stricter of the two readings of the limit; the floorplan check (scripts/check_floorplan.tcl) measures it the same way. On route-13's final layout the edit measured the spread against the longest chain, and the chains ended at 1,424 to 1,453 flops, 1.996% of the longest and 2.04% of the shortest (run eco1-1). The antenna round of an ECO stage repairs only the nets that the revision changed, so that the base's remaining antenna nets take no diodes from the revision's cell budget. On the base of run eco-2 the near-wire update's stage added 108 cells and left the chains at 1,424 to 1,452 flops (1.97%), but the legalizer moved its new cells by up to 222.5 um, because no room is reserved beside the registers that it changes, and the antenna round then put 110 diodes on 52 of its long nets (run eco1-2); sign-off counts 108 cells added, without the diodes. Room beside those registers (review R32) would keep the nets short. On the balanced tree of run route-9 the near-wire update then adds 105 cells and leaves the chains at 1,424 to 1,452 flops (1.93%), and the chi-square flag adds 69 more and leaves them at 1,427 to 1,454 (1.86%). Stitched before legalization and without the limit, all 33 new scan flops of the near-wire update went into one chain (2.26%).
+
+A new flop on a leaf that its scan neighbour's clock reaches earlier misses hold on its scan input. On eco1-2 the near-wire update's flop cfg_near_radius[3] sat behind a flop of a gated configuration branch whose clock arrives 0.31 ns before its own, and missed hold by 0.089 ns at ff. The stage therefore times each scan input that the stitch connects (each new flop's own and the one that follows it). It times them with the scan enable and the test mode held high, at both corners with placement parasitics, and puts a delay cell (sky130_fd_sc_hd__dlygate4sd3_1) in front of each input with less than 0.25 ns of hold slack. The placer then legalizes the delay cells beside their inputs. The 0.25 ns is the route stage's hold margin of 0.05 ns and 0.20 ns for the placement estimate, which put that flop's launch clock 0.18 ns later at ss than extraction did. The func mode holds the scan enable low, so the delay cells lie on none of its paths. The stitch also counts a scan flop on another clock leaf 100 um farther than one on the new flop's own leaf.
+
+On the base of eco-2 the near-wire update then takes 16 delay cells, 124 cells in all, and passes hold in every mode and corner (run eco1-3). It still misses other limits, each from where its cells stand or from how its flops join the tree:
+
+- Slew and capacitance are over on its own nets: the enable of the 16 near_var flops has 6.37 ns of slew at ss. The stage sizes and buffers none of its nets, and the legalizer put its cells up to 222.5 um from their registers.
+- Clock pin slew is 201 ps at tt on the leaf that its 34 flops join.
+- 13 of its nets still break the antenna rule after one round of diodes.
+
+Room beside the changed registers (review R32), a repair of the revision's own nets inside the stage, and a leaf choice that keeps each leaf within its slew are the next steps.
