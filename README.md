@@ -8,9 +8,27 @@ The picture is the base revision's final layout of run eco-2 (not signed off): t
 
 ## Status
 
-The base revision's final layout is route-14 (the full build of the revised floorplan, runs/route-14.rst) with the route stage's timing ECO (run eco-2, runs/eco-2.rst; scripts of commit c800cdc). The sign-off command judged it with `signoff run signoff/trf.toml -j 6 --record` in this checkout's build folder: **SIGNOFF OPEN**, 25 checks passed, open: antenna, slack (setup), clocks (clock pin slew) and electrical (slew and capacitance), each with its row in signoff/pending. That run renewed runs/signoff.csv. It is not a clean-checkout `make signoff`: the layout was built by the flow's stages in earlier sessions and the ECO's result was copied into the base folder from a trial folder (runs/eco-2.rst), so the issue's closing run has not been made. Nothing is signed off. The timing ECO moved eight clock leaf buffers to their registers, which cleared every hold and removal miss in both modes and track 6's clock slew, and removed the floating strap pieces, so the grid, LVS and the static drop (0.20% on VPWR, 0.27% on VGND) now pass. The project's own checks on that layout: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run, the pictures and `make handoff-base` pass; `make clock-report` fails on clk skew (0.774 ns) and link_clk pin slew (0.181 ns), both listed. The near-wire revision's physical stage (`make eco1`, run eco1-2) ran on this base: 108 cells added and none moved, the chains within 1.97% of the shortest, and its 247 nets routed to no markers; its antenna round then added 110 diodes on 52 of its nets, which the sign-off command does not count as cells added (its figure is 108 against 150). Its final layout was judged by `signoff run signoff/trf_eco1.toml`: frozen, bench, equivalence, grid, IR, LVS and routing pass; setup misses by 11.191 ns at the near-wire comparison (the specification's known miss), and hold by 0.089 ns on the new flop's scan input, which the stage does not repair. DRC passes, and the goals pass (108 cells added, 0 moved). Its verdict was SIGNOFF FAIL on the hold miss, which had no pending row then, and on a pending row for the cells added under which nothing failed; both rows are now set right, and the run has not been made again (runs/eco1-2.rst). ECO 2's stage was still running when this README was written, so neither revision is signed off.
+Nothing is signed off. Each verdict below is SIGNOFF OPEN, and every open item has its row in signoff/pending.
 
-Figures below name their run; eco-2's come from the sign-off run above, at commit c800cdc for the layout.
+- **Base revision.** The final layout is route-14 (the full build of the revised floorplan, runs/route-14.rst) with the route stage's timing ECO (run eco-2, runs/eco-2.rst; scripts of commit c800cdc).
+  - `signoff run signoff/trf.toml -j 6 --record`, in this checkout's build folder: **SIGNOFF OPEN**, 25 checks passed. Open: antenna, slack (setup), clocks (clock pin slew), and electrical (slew and capacitance).
+  - Hold, removal, the grid, LVS, DRC and the static drop pass: 0.20% on VPWR and 0.27% on VGND.
+  - The project's own checks on the layout:
+    - Pass: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run, the pictures and `make handoff-base`.
+    - Fail: `make clock-report`, on clk skew (0.774 ns) and link_clk pin slew (0.181 ns). Both are listed.
+- **ECO 1 (near-wire update), run eco1-3 (runs/eco1-3.rst).** `make eco1` on that base, with the scan hold step of commit fd52cf1.
+  - The stage added 124 cells and moved none; 16 of the cells are delay cells on stitched scan inputs. The chains end within 1.97% of the shortest, and 263 nets were routed to no markers.
+  - `signoff run signoff/trf_eco1.toml -j 4 --record`: **SIGNOFF OPEN**, 26 passed. Hold now passes in every mode and corner (eco1-2 had missed it by 0.089 ns), and so do frozen, DRC, LVS, grid, IR, routing, bench, mutants and the goals.
+  - Open:
+    - setup, -11.437 ns at the near-wire comparison, the specification's known miss
+    - slew and capacitance on the revision's own long nets, on top of the base's
+    - clock pin slew, 201 ps on the leaf that its flops join
+    - antennas, 212 nets
+  - The project's own checks on ECO 1's layout were started in this session; their results are in runs/eco1-3.rst where they finished before landing.
+- **ECO 2 (chi-square flag).** `make eco2` was still in detailed routing when this README was written. Its stage had added 85 cells, 16 of them delay cells, and moved none. It has not been judged, and its hand-off views have not been written.
+- **The closure issue's closing run** (runs/clean-1.rst). A `make signoff` from a clean checkout rebuilt synthesis to detailed routing exactly as route-14, then stopped in the route stage's hook. The fault was in the project's hook, not in the sign-off command: it had run only from a resume script until then. It is fixed (commit 8527af2), and the run was started again from global routing. It needs about seven more hours, so it has not reached the sign-off runs.
+
+Figures below name their run. eco-2's come from the sign-off run above, with the layout built by the scripts of commit c800cdc. eco1-3's come from its sign-off run, with the layout built by the scripts of commit fd52cf1.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -40,7 +58,8 @@ Figures below name their run; eco-2's come from the sign-off run above, at commi
 | LVS | clean | clean | eco-2 sign-off |
 | power | reported | 136.5 mW at tt | eco-2 sign-off |
 | scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | eco-2, `make scan-shift`, `scan-shift-bad`, `reset-x` |
-| ECO 1: cells added, moved; chains | 150, 300; within 2% | 108 (110 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | eco1-2 sign-off and stage log |
+| ECO 1: cells added, moved; chains | 150, 300; within 2% | 124 (16 scan hold delay cells among them; 110 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | eco1-3 sign-off and stage log |
+| ECO 1: hold | 0 | +0.020 ns worst, every mode and corner (eco1-2: -0.089 ns at ff) | eco1-3 sign-off |
 
 ## RTL freeze
 
@@ -81,9 +100,14 @@ Closed:
 - `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It has not yet run from a clean checkout.
 - `make handoff-base` on the base of eco-2: every view written and checked, and the integration notes carry its pins, clock figures, clock-to-output delays, power and drop.
 - The ECO stages' chain spread is measured against the shortest chain, and their antenna round repairs only the revision's own nets.
+- The ECO stages put a delay cell in front of each stitched scan input with less than 0.25 ns of hold slack by the estimate. With it, ECO 1 passes hold in every mode and corner (eco1-3, commit fd52cf1).
+- The route stage's hook runs the diode repair at the global level. The first clean-checkout make had stopped there (clean-1, commit 8527af2).
 
 Open:
-- The issue's closing run: a clean-checkout `make signoff SIGNOFF_ARGS=--record` of the base and both revisions. It was not run, since a full build takes about five hours on this machine before the sign-off runs. The base's sign-off (SIGNOFF OPEN) ran in this checkout's build folder on the layout of route-14 and eco-2.
+- The issue's closing run: a clean-checkout `make signoff SIGNOFF_ARGS=--record` of the base and both revisions.
+  - Its first attempt (clean-1) reproduced route-14 through detailed routing, then stopped on the route hook's fault, now fixed.
+  - The second attempt was started from global routing. At landing it had not reached the base's final layout.
+  - The base's sign-off (SIGNOFF OPEN) ran in this checkout's build folder on the layout of route-14 and eco-2.
 - Setup at ss: -2.096 ns on 311 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers (eco-2). No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow.
 - Slew and capacitance: 878 and 252 pins over at ss (eco-2), mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
 - Antennas: 199 nets (eco-2). 193 pins need more than the 8 diodes a pin may take, among them SRAM inputs on channel routes with ratios up to 40,131, which need the wire broken by a layer change near the pin; `repair_antennas -jumper_only` inserted none (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
@@ -92,7 +116,12 @@ Open:
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
-- The later revisions on the base of eco-2: ECO 1's new cells were legalized up to 222.5 um from their registers, and its antenna round put 110 diodes on 52 of its nets (eco1-2); room beside those registers (review R32) needs a new floorplan build. ECO 1 also misses setup by 11.191 ns at the near-wire comparison and hold by 0.089 ns on a new scan input (eco1-2). ECO 2's stage and sign-off run, and the hand-off of the revision with both ECOs, were not finished in this session. The near-wire comparison misses setup at ss by 9.15 ns with placement estimates (doc/specification.rst, "Later revisions"). The hand-off of the revision with both ECOs and release 1.0 are open.
+- The later revisions on the base of eco-2:
+  - ECO 1 (eco1-3) misses setup by 11.437 ns at the near-wire comparison.
+  - ECO 1's own nets are over the slew and capacitance limits (the near_var enable has 6.37 ns of slew at ss). Its flops' leaf has 201 ps of clock pin slew, and 13 of its nets break the antenna rule.
+  - The causes: its cells stand up to 222.5 um from their registers, because no room is reserved beside them (review R32); the stage sizes and buffers none of its nets; and its flops join the nearest leaf whatever that leaf's load.
+  - The record of eco1-2 had read these as the base's misses. That reading was wrong.
+  - ECO 2's stage was running at landing and is not judged. The hand-off of the revision with both ECOs and release 1.0 are open.
 - Every sign-off miss stands in signoff/pending with its figure.
 
 ## Size
