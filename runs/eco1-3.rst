@@ -43,3 +43,17 @@ Sign-off (``signoff run signoff/trf_eco1.toml -j 4 --record``, build/signoff/eco
 The record of eco1-2 said that electrical and clocks carry the base's misses. That reading was wrong. The same revision nets were over there, and it was not checked against the base's pin lists. The pending rows of trf_eco1 now give each figure against the base's, with its cause.
 
 What this leaves for the next build: room beside the near-wire registers (R32), slew and capacitance repair of the revision's own nets inside the ECO stage, and a leaf choice that keeps each leaf within its slew.
+
+A probe on this run's placed database (5_5_eco1_placed.odb, not a flow stage) ran the resizer's repair_design with every net not driven by a new cell held by set_dont_touch. It used placement parasitics in the func mode at both corners. On the revision's 124 nets it found 64 slew and 10 capacitance violations, with a worst slew of 5.206 ns. It resized 32 new cells and inserted 111 buffers in 64 nets, after which no pin of those nets was over 0.75 ns (worst 0.708 ns). No base cell changed. The 111 buffers would bring the revision to 235 cells against its limit of 150, so a repair of the revision's nets alone cannot fit the budget while its cells stand this far from their registers. The room beside them (review R32) comes first.
+
+The project's own checks on this final layout (``make <check> CHECK_VARIANT=eco1``, run in this checkout with make told not to rebuild the final databases):
+
+- Floorplan and scan: passes; the center column (64.4%) is listed. The chains hold 1,424 to 1,452 flops, all 8,579 scan flops.
+- Scan shift through every chain: passes.
+- Broken-chain check (scan-shift-bad): the broken chain fails, as it must.
+- Four-state reset run: passes.
+- Clock report: **fails**.
+  - clk skew at ss is 0.762 ns over registers and SRAM clock pins; the base had 0.774 ns.
+  - clk pin slew at tt is 0.203 ns at cfg_near_var[15] CLK, with 47 pins over 0.150 ns. These are the revision's leaf, which the base did not have.
+  - link_clk pin slew is 0.181 ns on 10 pins, as on the base.
+- Pictures: written; the layout picture is eco1-3_layout.png.

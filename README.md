@@ -24,7 +24,7 @@ Nothing is signed off. Each verdict below is SIGNOFF OPEN, and every open item h
     - slew and capacitance on the revision's own long nets, on top of the base's
     - clock pin slew, 201 ps on the leaf that its flops join
     - antennas, 212 nets
-  - The project's own checks on ECO 1's layout were started in this session; their results are in runs/eco1-3.rst where they finished before landing.
+  - The project's own checks on ECO 1's layout: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run and the pictures pass. `make clock-report` fails on clk skew (0.762 ns) and clock pin slew (0.203 ns on the revision's leaf, 0.181 ns on link_clk).
 - **ECO 2 (chi-square flag).** `make eco2` was still in detailed routing when this README was written. Its stage had added 85 cells, 16 of them delay cells, and moved none. It has not been judged, and its hand-off views have not been written.
 - **The closure issue's closing run** (runs/clean-1.rst). A `make signoff` from a clean checkout rebuilt synthesis to detailed routing exactly as route-14, then stopped in the route stage's hook. The fault was in the project's hook, not in the sign-off command: it had run only from a resume script until then. It is fixed (commit 8527af2), and the run was started again from global routing. It needs about seven more hours, so it has not reached the sign-off runs.
 
