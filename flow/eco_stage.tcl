@@ -41,12 +41,17 @@ utl::info FLW 951 "[llength $::eco_cells] cells added, [llength $::eco_registers
 eco_legalize
 eco_stitch
 utl::info FLW 952 "scan chains [join $chains_before { }] before, [join [eco_chain_lengths] { }] after"
-# Delay cells where a stitched scan input misses hold by the estimate, then
-# the placer legalizes them beside their inputs. The margin is 0.05 ns of
-# hold margin, as in the route stage's repair, and 0.20 ns for the estimate.
+# The new cells take the drive that their nets need, with 0.15 ns of the
+# SDC's 0.75 ns slew limit left for extraction.
+set resized [eco_size_new 0.60]
+utl::info FLW 992 "[dict size $resized] new cells resized: $resized"
+# Delay cells where a stitched scan input misses hold by the estimate. The
+# margin is 0.05 ns of hold margin, as in the route stage's repair, and
+# 0.20 ns for the estimate. Then the placer legalizes the resized and the
+# delay cells beside their inputs.
 set hold_cells [eco_scan_hold 0.25]
 utl::info FLW 986 "[llength $hold_cells] delay cells on scan inputs: $hold_cells"
-if {[llength $hold_cells]} {
+if {[llength $hold_cells] || [dict size $resized]} {
   eco_legalize
 }
 lassign [eco_destroy_changed_wires] changed moved rerouted

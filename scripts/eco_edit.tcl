@@ -256,7 +256,7 @@ proc eco_clock_root {net} {
 }
 
 # New flops join the nearest leaf of the frozen tree that comes from their
-# clock's port or gate. No clock buffer is added.
+# clock's port or gate and has room. No clock buffer is added.
 proc eco_connect_clocks {} {
   set leaves {}
   foreach net [$::eco_block getNets] {
@@ -270,29 +270,56 @@ proc eco_connect_clocks {} {
       }
     }
     if {$sinks > 0} {
-      lappend leaves [list $net [eco_clock_root $net] [eco_driver_point $net]]
+      lappend leaves [list $net [eco_clock_root $net] [eco_driver_point $net] $sinks]
+    }
+  }
+  # A leaf takes new flops up to the largest sink count among the frozen
+  # tree's leaves from the same root, so that no leaf carries more than the
+  # tree builder gave any of its leaves (eco1-3 put 16 flops on one leaf of
+  # 14 and its pins reached 201 ps of slew).
+  set sinks [dict create]
+  set most [dict create]
+  foreach leaf $leaves {
+    lassign $leaf net root point count
+    dict set sinks $net $count
+    if {![dict exists $most $root] || $count > [dict get $most $root]} {
+      dict set most $root $count
     }
   }
   foreach clock $::eco_clocks {
     lassign $clock inst pin kind source
     set here [eco_center $inst]
+    set root [list $kind $source]
     set best ""
+    set nearest ""
     foreach leaf $leaves {
-      lassign $leaf net root point
-      if {$root ne [list $kind $source] || $point eq {}} {
+      lassign $leaf net leaf_root point
+      if {$leaf_root ne $root || $point eq {}} {
         continue
       }
       set distance [eco_distance $here $point]
+      if {$nearest eq "" || $distance < $nearest_distance} {
+        set nearest $net
+        set nearest_distance $distance
+      }
+      if {[dict get $sinks $net] >= [dict get $most $root]} {
+        continue
+      }
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
       }
     }
-    if {$best eq ""} {
+    if {$nearest eq ""} {
       utl::error FLW 949 "no clock leaf from $kind $source for [$inst getName]"
+    }
+    if {$best eq ""} {
+      utl::warn FLW 987 "every leaf from $kind $source holds [dict get $most $root] sinks; [$inst getName] joins the nearest"
+      set best $nearest
     }
     eco_connect $inst $pin $best
     $best setSigType CLOCK
+    dict incr sinks $best
   }
 }
 
@@ -502,6 +529,127 @@ proc eco_scan_hold {margin {cell sky130_fd_sc_hd__dlygate4sd3_1} {rounds 3}} {
   set_case_analysis 0 $scan_ports
   estimate_parasitics -placement
   return $added
+}
+
+# The revision's own cells take the drive that their nets need. Each round,
+# a new cell whose output net has a pin over the slew target by the placement
+# estimate takes the next stronger cell of its own family (same name stem and
+# pins). No cell is added and no base cell changes, so the budgets hold; the
+# placer legalizes the larger cells afterwards. The target lies under the
+# SDC's 0.75 ns to leave room for the difference to extraction. With every
+# new cell at its synthesized drive, eco1-3's placed database had 64 of the
+# revision's nets over the limit, worst 5.206 ns. On the same base this step
+# resized 73 cells and left 28 pins over 0.75 ns, worst 2.057 ns, after the
+# legalizer had moved the larger cells by up to 173 um (run eco1-4). A
+# second sizing pass after legalization moved them up to 289 um and gained
+# little (worst 1.558 ns, 28 pins), so there is one pass.
+proc eco_stronger {master} {
+  if {![regexp {^(.*)_(\d+)$} $master -> stem drive]} {
+    return ""
+  }
+  set pins [lsort [lmap mterm [[$::eco_db findMaster $master] getMTerms] {$mterm getName}]]
+  set dont_use 0
+  foreach pattern $::env(DONT_USE_CELLS) {
+    if {[string match $pattern $master]} {
+      set dont_use 1
+    }
+  }
+  set best ""
+  foreach lib_cell [get_lib_cells -quiet */${stem}_*] {
+    set name [get_name $lib_cell]
+    if {![regexp "^[string map {. \\.} $stem]_(\\d+)\$" $name -> size] || $size <= $drive} {
+      continue
+    }
+    # a scan flop stays in its family, which synthesis does not use
+    if {!$dont_use} {
+      set excluded 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set excluded 1
+        }
+      }
+      if {$excluded} {
+        continue
+      }
+    }
+    set candidate [$::eco_db findMaster $name]
+    if {$candidate eq "NULL" || [lsort [lmap mterm [$candidate getMTerms] {$mterm getName}]] ne $pins} {
+      continue
+    }
+    if {$best eq "" || $size < $best_size} {
+      set best $name
+      set best_size $size
+    }
+  }
+  return $best
+}
+
+proc eco_net_slew {net} {
+  set worst 0.0
+  set worst_pin ""
+  foreach iterm [$net getITerms] {
+    set pin [get_pins -quiet [eco_pin_name $iterm]]
+    if {[llength $pin] != 1} {
+      utl::error FLW 988 "pin [eco_pin_name $iterm] is not one pin in the timing graph"
+    }
+    set slew [get_property $pin slew_max]
+    if {![string is double -strict $slew]} {
+      utl::error FLW 990 "pin [eco_pin_name $iterm] has no slew ($slew)"
+    }
+    if {$slew > $worst} {
+      set worst $slew
+      set worst_pin [eco_pin_name $iterm]
+    }
+  }
+  return [list $worst $worst_pin]
+}
+
+proc eco_size_new {target {rounds 4}} {
+  set resized [dict create]
+  estimate_parasitics -placement
+  for {set round 0} {$round <= $rounds} {incr round} {
+    set over {}
+    set worst 0.0
+    set worst_pin ""
+    foreach inst $::eco_cells {
+      if {[regexp {_scan_hold_} [$inst getName]]} {
+        continue
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+          continue
+        }
+        lassign [eco_net_slew $net] slew pin
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin $pin
+        }
+        if {$slew > $target} {
+          lappend over $inst
+        }
+      }
+    }
+    set over [lsort -unique $over]
+    utl::info FLW 989 "round $round: [llength $over] new cells drive a pin over [format %.2f $target] ns, worst [format %.3f $worst] ns at $worst_pin"
+    if {![llength $over] || $round == $rounds} {
+      break
+    }
+    foreach inst $over {
+      set master [[$inst getMaster] getName]
+      set stronger [eco_stronger $master]
+      if {$stronger eq ""} {
+        continue
+      }
+      set cell [get_cells -quiet [$inst getName]]
+      if {[llength $cell] != 1} {
+        utl::error FLW 991 "new cell [$inst getName] is not one instance in the timing graph"
+      }
+      replace_cell $cell $stronger
+      dict set resized [$inst getName] $stronger
+    }
+  }
+  return $resized
 }
 
 # Cells whose outputs the edit left without loads, removed until none is left.

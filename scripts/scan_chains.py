@@ -190,8 +190,10 @@ def command_trace(arguments):
         errors.append(f"{len(plain_flops)} flops without scan, for example {plain_flops[:3]}")
 
     # balance
+    # the spread in percent of the shortest chain, the stricter reading of
+    # the limit, as in the ECO stitch and scripts/check_floorplan.tcl
     longest, shortest = max(lengths), min(lengths)
-    spread = 100.0 * (longest - shortest) / longest if longest else 100.0
+    spread = 100.0 * (longest - shortest) / shortest if shortest else 100.0
     print(f"chain lengths {shortest} to {longest}, spread {spread:.2f}% (limit {BALANCE_PERCENT}%)")
     if spread > BALANCE_PERCENT:
         errors.append(f"chains differ by {spread:.2f}%, more than {BALANCE_PERCENT}%")
