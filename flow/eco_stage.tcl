@@ -62,6 +62,10 @@ close $channel
 
 write_db $::env(RESULTS_DIR)/5_5_${eco}_placed.odb
 
+# The frozen tree's clock wires stay where they are (scripts/eco_edit.tcl,
+# eco_fix_clock_wires): FIXED for the router, ROUTED again after it.
+set fixed_clocks [eco_fix_clock_wires]
+
 # routing of the changed nets
 # New cells stand on wires of other nets, which the router moves in its
 # repair iterations. TRF_ECO_ROUTE_ITERATIONS bounds them for a trial run.
@@ -84,10 +88,12 @@ for {set round 0} {$round < $::env(TRF_ECO_ANTENNA_ROUNDS)} {incr round} {
   if {![llength $::trf_diode_nets]} {
     break
   }
+  set fixed_clocks [eco_release_crossing $fixed_clocks]
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_${eco}_drc.rpt \
       -droute_end_iter $::env(TRF_ECO_ROUTE_ITERATIONS) -verbose 1
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_${eco}_antennas.log
+eco_release_wires $fixed_clocks
 
 # the placer reads the diodes placed since the legalization in again
 source flow/place_refresh.tcl

@@ -823,6 +823,254 @@ proc eco_destroy_changed_wires {} {
   return [list [dict size $changed_insts] $moved $rerouted]
 }
 
+# The stage's detailed route starts from the whole routed design and moves
+# the wires of other nets where the new cells stand on them. In eco2-1 it
+# rerouted 49 nets of the frozen clock tree, one of them to 2.2 times its
+# capacitance, and hold failed by 1.076 ns behind it. The router does not rip
+# up a net whose wire starts with a FIXED path, so the clock nets' wires are
+# written again with FIXED paths before the route and with ROUTED paths after
+# it, with the same geometry. A clock net whose wire crosses a new cell is
+# left to the router. A wire with an op that this copy does not write (a
+# patch rectangle, whose reader takes no arguments in Tcl) stays as it is.
+proc eco_wire_ops {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set ops {}
+  while {1} {
+    set op [$decoder next]
+    switch $op {
+      12 { break }
+      0 { lappend ops [list path [$decoder getLayer] [$decoder getWireType]] }
+      1 { lappend ops [list junction [$decoder getJunctionValue] [$decoder getWireType]] }
+      4 { lappend ops [list point {*}[$decoder getPoint] [$decoder getJunctionId]] }
+      5 { lappend ops [list point_ext {*}[$decoder getPoint_ext] [$decoder getJunctionId]] }
+      6 { lappend ops [list via [$decoder getVia] [$decoder getJunctionId]] }
+      7 { lappend ops [list tech_via [$decoder getTechVia] [$decoder getJunctionId]] }
+      9 { lappend ops [list iterm [$decoder getITerm]] }
+      10 { lappend ops [list bterm [$decoder getBTerm]] }
+      11 {
+        set last [lindex $ops end]
+        if {[lindex $last 0] ni {path junction}} {
+          return {}
+        }
+        lset ops end [linsert $last end [$decoder getRule]]
+      }
+      default { return {} }
+    }
+  }
+  return $ops
+}
+
+# the wire's geometry without its types, to compare a copy with its source
+proc eco_wire_geometry {ops} {
+  set out {}
+  foreach entry $ops {
+    switch [lindex $entry 0] {
+      path - junction { lappend out [lreplace $entry 2 2] }
+      point - point_ext - via - tech_via { lappend out [lrange $entry 0 end-1] }
+      default { lappend out $entry }
+    }
+  }
+  return $out
+}
+
+proc eco_set_wire_type {net type} {
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    return 0
+  }
+  set ops [eco_wire_ops $wire]
+  if {![llength $ops]} {
+    return 0
+  }
+  odb::dbWire_destroy $wire
+  set wire [odb::dbWire_create $net]
+  set encoder [odb::dbWireEncoder]
+  $encoder begin $wire
+  set ids [dict create]
+  foreach entry $ops {
+    switch [lindex $entry 0] {
+      path {
+        lassign $entry - layer - rule
+        if {$rule eq ""} {
+          $encoder newPath $layer $type
+        } else {
+          $encoder newPath $layer $type $rule
+        }
+      }
+      junction {
+        lassign $entry - old - rule
+        if {$rule eq ""} {
+          $encoder newPath [dict get $ids $old] $type
+        } else {
+          $encoder newPath [dict get $ids $old] $type $rule
+        }
+      }
+      point {
+        lassign $entry - x y old
+        dict set ids $old [$encoder addPoint $x $y]
+      }
+      point_ext {
+        lassign $entry - x y ext old
+        dict set ids $old [$encoder addPoint $x $y $ext]
+      }
+      via {
+        lassign $entry - via old
+        dict set ids $old [$encoder addVia $via]
+      }
+      tech_via {
+        lassign $entry - via old
+        dict set ids $old [$encoder addTechVia $via]
+      }
+      iterm { $encoder addITerm [lindex $entry 1] }
+      bterm { $encoder addBTerm [lindex $entry 1] }
+    }
+  }
+  $encoder end
+  set copy [eco_wire_ops $wire]
+  if {[eco_wire_geometry $copy] ne [eco_wire_geometry $ops]} {
+    utl::error FLW 994 "the copy of [$net getName]'s wire differs from the wire"
+  }
+  return 1
+}
+
+# Does the wire cross a box of boxes (x0 y0 x1 y1 in database units)? Points
+# and the segments between the points of a path are tested.
+proc eco_wire_crosses {ops boxes} {
+  # only the boxes that meet the extent of the wire's points
+  set xs {}
+  set ys {}
+  foreach entry $ops {
+    if {[lindex $entry 0] in {point point_ext}} {
+      lappend xs [lindex $entry 1]
+      lappend ys [lindex $entry 2]
+    }
+  }
+  if {![llength $xs]} {
+    return 0
+  }
+  set x_low [tcl::mathfunc::min {*}$xs]
+  set x_high [tcl::mathfunc::max {*}$xs]
+  set y_low [tcl::mathfunc::min {*}$ys]
+  set y_high [tcl::mathfunc::max {*}$ys]
+  set near {}
+  foreach box $boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$x_low <= $bx1 && $x_high >= $bx0 && $y_low <= $by1 && $y_high >= $by0} {
+      lappend near $box
+    }
+  }
+  if {![llength $near]} {
+    return 0
+  }
+  set boxes $near
+  set points [dict create]
+  set previous {}
+  foreach entry $ops {
+    switch [lindex $entry 0] {
+      path { set previous {} }
+      junction {
+        set old [lindex $entry 1]
+        set previous [expr {[dict exists $points $old] ? [dict get $points $old] : {}}]
+      }
+      point - point_ext - via - tech_via {
+        if {[lindex $entry 0] in {point point_ext}} {
+          set here [lrange $entry 1 2]
+          dict set points [lindex $entry end] $here
+        } else {
+          set here $previous
+          dict set points [lindex $entry end] $here
+        }
+        if {$here eq {}} {
+          continue
+        }
+        if {$previous eq {}} {
+          set previous $here
+        }
+        lassign $previous ax ay
+        lassign $here bx by
+        set x0 [expr {min($ax, $bx)}]
+        set x1 [expr {max($ax, $bx)}]
+        set y0 [expr {min($ay, $by)}]
+        set y1 [expr {max($ay, $by)}]
+        foreach box $boxes {
+          lassign $box bx0 by0 bx1 by1
+          if {$x0 <= $bx1 && $x1 >= $bx0 && $y0 <= $by1 && $y1 >= $by0} {
+            return 1
+          }
+        }
+        set previous $here
+      }
+    }
+  }
+  return 0
+}
+
+proc eco_fix_clock_wires {} {
+  set boxes {}
+  set margin [expr {[$::eco_block getDbUnitsPerMicron] / 2}]
+  foreach inst $::eco_cells {
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set fixed {}
+  set crossing 0
+  set kept 0
+  foreach net [$::eco_block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial] || [$net getWire] eq "NULL"} {
+      continue
+    }
+    set ops [eco_wire_ops [$net getWire]]
+    if {![llength $ops]} {
+      incr kept
+      continue
+    }
+    if {[eco_wire_crosses $ops $boxes]} {
+      incr crossing
+      continue
+    }
+    eco_set_wire_type $net FIXED
+    lappend fixed $net
+  }
+  utl::info FLW 995 "clock wires: [llength $fixed] held fixed for the route, $crossing left to the router because they cross a new cell, $kept with ops that are not copied"
+  return $fixed
+}
+
+# After the antenna round: a held clock wire that crosses a diode of the
+# round goes back to the router. Returns the nets that stay held.
+proc eco_release_crossing {nets} {
+  set boxes {}
+  set margin [expr {[$::eco_block getDbUnitsPerMicron] / 2}]
+  foreach inst [$::eco_block getInsts] {
+    if {[dict exists $::eco_old_master [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                       [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set held {}
+  set released 0
+  foreach net $nets {
+    if {[eco_wire_crosses [eco_wire_ops [$net getWire]] $boxes]} {
+      eco_set_wire_type $net ROUTED
+      incr released
+    } else {
+      lappend held $net
+    }
+  }
+  utl::info FLW 997 "clock wires: $released crossing new diodes left to the router, [llength $held] held"
+  return $held
+}
+
+proc eco_release_wires {nets} {
+  foreach net $nets {
+    eco_set_wire_type $net ROUTED
+  }
+  utl::info FLW 996 "clock wires: [llength $nets] written back as routed"
+}
+
 proc eco_slack {report title} {
   set channel [open $report a]
   puts $channel "== $title"

@@ -32,7 +32,7 @@ gds = "$flow_build/results/sky130hd/trf/eco2/6_final.gds"
 start = "$flow_build/results/sky130hd/trf/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["config_registers/cfg_chi2_*", "formatter/record_quality*", "record_fifo/*entry_bits*116*", "link_port/link_data?7?$_DFFE_*"]
+except = ["config_registers/cfg_chi2_*", "formatter/record_quality*", "record_fifo/*entry_bits*116*", "link_port/link_data??7???_DFFE_PP_"]
 reason = "the chi-square limit, its flag, the formatter's flag register, the record FIFO's new column and the link port's bit 7 of the first beat (a constant flop before) are the ECO's new flops, which join existing clock leaves; met5 and via4 carry only the power grid's straps and their joins to met4"
 
 [[goal]]
