@@ -41,6 +41,14 @@ utl::info FLW 951 "[llength $::eco_cells] cells added, [llength $::eco_registers
 eco_legalize
 eco_stitch
 utl::info FLW 952 "scan chains [join $chains_before { }] before, [join [eco_chain_lengths] { }] after"
+# A buffer beside each base driver whose net reaches new cells more than
+# 100 um away, or with more slew than the target, takes those loads
+# (scripts/eco_edit.tcl). The budget
+# is the sign-off goal of 150 cells added, less the cells so far and 25 for
+# the scan hold cells that follow (16 and 17 in the runs so far).
+set branch_budget [expr {max(0, 150 - [llength $::eco_cells] - 25)}]
+set branches [eco_buffer_branches 0.60 100 $branch_budget]
+utl::info FLW 1002 "[llength $branches] branch buffers (budget $branch_budget): $branches"
 # The new cells take the drive that their nets need, with 0.15 ns of the
 # SDC's 0.75 ns slew limit left for extraction.
 set resized [eco_size_new 0.60]
@@ -51,7 +59,7 @@ utl::info FLW 992 "[dict size $resized] new cells resized: $resized"
 # delay cells beside their inputs.
 set hold_cells [eco_scan_hold 0.25]
 utl::info FLW 986 "[llength $hold_cells] delay cells on scan inputs: $hold_cells"
-if {[llength $hold_cells] || [dict size $resized]} {
+if {[llength $hold_cells] || [dict size $resized] || [llength $branches]} {
   eco_legalize
 }
 lassign [eco_destroy_changed_wires] changed moved rerouted

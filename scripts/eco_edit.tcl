@@ -584,6 +584,86 @@ proc eco_stronger {master} {
   return $best
 }
 
+# A base net that the revision extends to its new cells keeps its base
+# driver. Where a new load stands farther than reach um from the base driver,
+# or reads it with more slew than the target by the placement estimate, a
+# buffer beside the base driver takes the new loads, so that the base driver
+# sees one buffer input in place of the long branch. In eco2-1 the base cell
+# scheduler/_12271_ drove the chi-square comparator up to 512 um away; the
+# placement estimate gave that branch no slew problem, but the ECO's route
+# made the net 0.700 pF (the hand-off's slow SPEF), with 14 ns of slew at ss,
+# and setup failed by 5.723 ns at tt. The nets go in order of distance, and at
+# most budget buffers are added.
+proc eco_buffer_branches {target reach budget {cell sky130_fd_sc_hd__buf_4}} {
+  estimate_parasitics -placement
+  set new [dict create]
+  foreach inst $::eco_cells {
+    dict set new $inst 1
+  }
+  set candidates {}
+  set seen [dict create]
+  foreach inst $::eco_cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}
+          || [dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set driver ""
+      foreach other [$net getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver $other
+        }
+      }
+      if {$driver eq "" || [dict exists $new [$driver getInst]]} {
+        continue
+      }
+      set loads {}
+      set worst 0.0
+      set far 0.0
+      set origin [eco_center [$driver getInst]]
+      foreach other [$net getITerms] {
+        if {[dict exists $new [$other getInst]] && ![$other isOutputSignal]} {
+          lappend loads $other
+          set far [expr {max($far, [eco_distance $origin [eco_center [$other getInst]]] / double([$::eco_block getDbUnitsPerMicron]))}]
+          set pin [get_pins -quiet [eco_pin_name $other]]
+          if {[llength $pin] != 1} {
+            utl::error FLW 998 "pin [eco_pin_name $other] is not one pin in the timing graph"
+          }
+          set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+      }
+      if {$worst > $target || $far > $reach} {
+        lappend candidates [list $far $worst $net $driver $loads]
+      }
+    }
+  }
+  set added {}
+  foreach candidate [lsort -real -decreasing -index 0 $candidates] {
+    lassign $candidate far worst net driver loads
+    if {[llength $added] >= $budget} {
+      utl::warn FLW 999 "[expr {[llength $candidates] - [llength $added]}] base nets that reach new cells over $reach um away or over [format %.2f $target] ns are left without a branch buffer (budget $budget)"
+      break
+    }
+    set name "${::eco}_branch_[llength $added]"
+    eco_cell $name $cell buffer
+    set buffer [$::eco_block findInst $name]
+    set output [eco_net "$name.x"]
+    eco_connect $buffer A $net
+    eco_connect $buffer X $output
+    foreach load $loads {
+      $load disconnect
+      $load connect $output
+    }
+    $buffer setLocation {*}[[$driver getInst] getLocation]
+    $buffer setPlacementStatus PLACED
+    lappend added $name
+    utl::info FLW 1001 "branch buffer $name on [$net getName] for [llength $loads] new loads up to [format %.1f $far] um away, [format %.3f $worst] ns of slew by the estimate"
+  }
+  return $added
+}
+
 proc eco_net_slew {net} {
   set worst 0.0
   set worst_pin ""
