@@ -206,4 +206,4 @@ What was not checked
 - The views come from the base of eco-2, which is not signed off. It misses setup by 2.096 ns at ss on 311 endpoints, breaks slew limits on 878 pins and capacitance limits on 252 at ss, clock pin slew on ten link_clk pins (170.7 ps at tt), the clock skew target (0.774 ns at ss) and the antenna rule on 199 nets, among them SRAM inputs (signoff/pending). Hold, the grid, LVS, DRC, routing and the static drop pass. The figures in these notes carry those faults.
 - The GDS carries the flow's metal density fill on met1 to met4 (datatype 28). The sign-off command's DRC did not check density, so the chip's density check must include the block's area.
 - The timing views hold no power data, and they model the functional mode only. Capture mode is not timed.
-- The revision trf_eco2 has no final database yet, so none of its views has been written or checked.
+- The views of trf_eco2 were written by ``make handoff-eco2`` from run eco2-1, and the hand-off checks pass on them. That layout fails sign-off: hold by 1.076 ns at ss (clock wires that the ECO's route moved), setup by 5.723 ns at tt and 21.471 ns at ss on the quality flag, and the base's and ECO 1's open items (signoff/pending). Its clock report gives 1.761 ns of clk skew at ss. These views are not for integration; they are written again from the next ECO 2 layout.

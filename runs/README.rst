@@ -356,3 +356,33 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 0 markers (router)
      - not reached
      - clean-1.rst
+   * - eco1-4
+     - e07efc3 (trial, flow variant eco1n)
+     - the near-wire update's stage on the base of eco-2 with the revision's cells sized (73 resized) and new flops kept to leaves of at most the tree's largest sink count: 125 cells (17 delay cells), 0 moved, chains within 1.97%, 269 nets routed to 0 markers, 87 antenna diodes besides; sign-off of a copy of trf_eco1 (no pending rows under its name, not recorded): 26 passed
+     - -9.607 (sign-off, extracted)
+     - -282.0 (sign-off)
+     - +0.020 (sign-off, every mode and corner)
+     - not run
+     - clean (sign-off)
+     - 837,438 (sign-off)
+     - eco1-4.rst
+   * - eco2-1
+     - ed370d2 (stage scripts of fd52cf1 and 8527af2)
+     - make eco2 on eco1-3's layout: 85 cells (16 delay cells), 0 moved, chains within 1.96%, 165 nets routed to 0 markers, 29 antenna diodes besides; the detailed route rerouted 49 clock nets of the frozen tree; sign-off of trf_eco2 SIGNOFF FAIL, 25 passed (hold, setup at tt and frozen failed)
+     - -21.471 (sign-off, extracted)
+     - -405.4 (sign-off)
+     - -1.076 at ss, -0.450 at ff (sign-off)
+     - not run
+     - clean (sign-off)
+     - 838,308 (sign-off)
+     - eco2-1.rst
+   * - clean-2
+     - 8527af2 (clean clone), fast-forwarded to e07efc3, 2509c1c and edeaea8 (ECO scripts and records only) while the base built
+     - make signoff from a clean checkout at 8 threads, resumed from global routing: detailed routing as in route-14 (65,089 markers to 0 in 17 iterations, 7,000 s), then the route hook's diodes and reroute; in progress at landing
+     - not reached
+     - not reached
+     - not reached
+     - 0 (as route-14)
+     - 0 markers (router, first route)
+     - not reached
+     - clean-2.rst

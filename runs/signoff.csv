@@ -33,3 +33,20 @@ trf_eco1,synth_cells,98788
 trf_eco1,timed_endpoints,39198
 trf_eco1,tracks_per_us,1.11111
 trf_eco1,wire_length_um,3.59566e+06
+trf_eco2,bench_cycles_per_track,72
+trf_eco2,bench_workload_end_ns,973203
+trf_eco2,bench_workload_start_ns,73203.1
+trf_eco2,cell_area_um2,838308
+trf_eco2,core_area_um2,3.23365e+06
+trf_eco2,die_area_um2,3.31173e+06
+trf_eco2,excepted_endpoints,262
+trf_eco2,exceptions,12
+trf_eco2,hold_slack_ns,-1.07635
+trf_eco2,max_delays_ns,28.5
+trf_eco2,period_ns,12.5
+trf_eco2,power_mw,137.357
+trf_eco2,setup_slack_ns,-21.4713
+trf_eco2,synth_cells,98901
+trf_eco2,timed_endpoints,39300
+trf_eco2,tracks_per_us,1.11111
+trf_eco2,wire_length_um,3.63714e+06
