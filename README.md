@@ -8,7 +8,7 @@ The picture is the base revision's final layout of run eco-2 (not signed off): t
 
 ## Status
 
-Nothing is signed off. Each verdict below is SIGNOFF OPEN, and every open item has its row in signoff/pending.
+Nothing is signed off. The base's and ECO 1's verdicts are SIGNOFF OPEN, ECO 2's is SIGNOFF FAIL, and every miss has its row in signoff/pending. This README's figures come from the runs that each line names; the text was written at commit 2dc1f81 and its successors.
 
 - **Base revision.** The final layout is route-14 (the full build of the revised floorplan, runs/route-14.rst) with the route stage's timing ECO (run eco-2, runs/eco-2.rst; scripts of commit c800cdc).
   - `signoff run signoff/trf.toml -j 6 --record`, in this checkout's build folder: **SIGNOFF OPEN**, 25 checks passed. Open: antenna, slack (setup), clocks (clock pin slew), and electrical (slew and capacitance).
