@@ -386,3 +386,13 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 0 markers (router, first route)
      - not reached
      - clean-2.rst
+   * - clockhold-1
+     - 2509c1c (tests/eco_clock_hold.tcl)
+     - the ECO stages' clock wire hold on the flow's gcd example: 14 buffers beside clock sinks, detailed route to 0 markers; 0 of 6 clock nets moved with the hold, 2 without (the control)
+     - not run
+     - not run
+     - not run
+     - not run
+     - 0 markers (router)
+     - not run
+     - clockhold-1.rst

@@ -39,7 +39,7 @@ Sign-off (``signoff run signoff/trf_eco2.toml -j 4 --record``, build/signoff/eco
 
 What it shows, for the next ECO runs:
 
-- The ECO's detailed route must not reroute the frozen tree's clock nets. In OpenROAD's router source, a net whose wire starts with a FIXED path is marked fixed and is not ripped up. Marking the clock nets' wires that way before the route, except where a new cell stands on one, is the next change to the stage. It has not been tried on the installed build yet.
+- The ECO's detailed route must not reroute the frozen tree's clock nets. In OpenROAD's router source, a net whose wire starts with a FIXED path is marked fixed and is not ripped up. Marking the clock nets' wires that way before the route, except where a new cell stands on one, is the next change to the stage. Run clockhold-1 tried it on the installed build, on a small design: held wires stayed, unheld ones moved.
 - A base net that the revision extends to a new cell far away needs a buffer beside its driver, so that the base's driver keeps its load. The placement estimate does not flag such a branch: the ECO's route made finished_chi2[15] 0.700 pF (the hand-off's slow SPEF). Commit edeaea8 adds a buffer for each base net that reaches a new cell more than 100 um away. In a placement trial on this start (variant probe11_eco2, not a stage) that gave 28 buffers, 113 cells in all; the estimate read 0.000 ns of slew at most of those loads, which is not explained.
 - Sizing the revision's own cells (commit e07efc3, run eco1-4) does not reach this path, because the overloaded driver is a base cell.
 

@@ -28,7 +28,7 @@ Nothing is signed off. The base's and ECO 1's verdicts are SIGNOFF OPEN, ECO 2's
 - **ECO 2 (chi-square flag), run eco2-1 (runs/eco2-1.rst).** `make eco2` on ECO 1's layout of eco1-3, with the stage scripts of fd52cf1.
   - The stage added 85 cells (16 of them delay cells) and moved none. The chains end within 1.96% of the shortest, and 165 nets were routed to no markers.
   - `signoff run signoff/trf_eco2.toml -j 4 --record`: **SIGNOFF FAIL**, 25 passed. Failed: slack and frozen. Open: antenna, clocks, electrical.
-  - Hold fails by 1.076 ns at ss (0.450 ns at ff). The stage's detailed route had rerouted 49 clock nets of the frozen tree, one of them to 2.2 times its capacitance, which delays a whole gated branch. Commit 2509c1c holds the clock wires FIXED through the ECO's routes. On a small routed design the held wires kept their geometry and the route ended at no markers; at full size it is running as trial eco2f and has not been judged.
+  - Hold fails by 1.076 ns at ss (0.450 ns at ff). The stage's detailed route had rerouted 49 clock nets of the frozen tree, one of them to 2.2 times its capacitance, which delays a whole gated branch. Commit 2509c1c holds the clock wires FIXED through the ECO's routes. On the flow's small gcd example the held wires kept their geometry and the route ended at no markers, where the control moved two clock nets (run clockhold-1); at full size it is running as trial eco2f and has not been judged.
   - Setup fails at tt by 5.723 ns and misses at ss by 21.471 ns on the new flag's path. A base cell drives the revision's comparator, up to 512 um away, with 14 ns of slew. The stage may not resize base cells. Commit edeaea8 puts a buffer beside each base driver whose net reaches new cells more than 100 um away (28 such buffers for ECO 2 in a placement trial, 17 for ECO 1 where the budget binds); it has not run to a routed layout yet.
   - Frozen failed on a frozen.except pattern that matched no change. signoff/trf_eco2.toml has a pattern that a frozen-only run accepted.
   - Own checks: the floorplan check, scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails (clk skew 1.761 ns). `make handoff-eco2` wrote every view and its checks pass, but the views are those of a layout that fails sign-off.
