@@ -378,7 +378,7 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - eco2-1.rst
    * - clean-2
      - 8527af2 (clean clone), fast-forwarded to e07efc3, 2509c1c and edeaea8 (ECO scripts and records only) while the base built
-     - make signoff from a clean checkout at 8 threads, resumed from global routing: detailed routing as in route-14 (65,089 markers to 0 in 17 iterations, 7,000 s), then the route hook's diodes and reroute; in progress at landing
+     - make signoff from a clean checkout at 8 threads, resumed from global routing: detailed routing as in route-14 (65,089 markers to 0 in 17 iterations, 7,000 s), then the route hook's diodes and reroute; in the route stage's timing ECO at landing
      - not reached
      - not reached
      - not reached

@@ -5,6 +5,6 @@ clean-2 is the clean-checkout ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``
 
 - Detailed routing matched route-14 and clean-1: 65,089 markers after the first iteration and 0 after the 17th, in 7,000 s.
 - While the base built, the clone was moved forward to e07efc3, 2509c1c and edeaea8. Those commits change only the ECO stages' scripts, signoff/trf_eco2.toml and records. None of them is a prerequisite of a base stage, so the base is still the build of 8527af2. The ECO stages, when make reaches them, use the scripts of edeaea8.
-- At landing the run was in the route hook's reroute after the antenna diodes. The base's final steps, both ECO stages (about 2 h 15 min to 2 h 30 min each) and the three sign-off runs are still to come, so the run cannot end in this session. If the cache folder comes back, make resumes from the last finished stage. A stage that is stopped part way through starts again.
+- At landing the run had finished the route hook's diodes and reroute and was in the route stage's timing ECO. The base's final steps, both ECO stages (about 2 h 15 min to 2 h 30 min each) and the three sign-off runs are still to come, so the run cannot end in this session. If the cache folder comes back, make resumes from the last finished stage. A stage that is stopped part way through starts again.
 
 Log: /var/cache/morava-trf/clean/make_signoff.log (not in the repository); the run's steps are in ../run.log beside the clone.

@@ -33,7 +33,7 @@ Nothing is signed off. The base's and ECO 1's verdicts are SIGNOFF OPEN, ECO 2's
   - Frozen failed on a frozen.except pattern that matched no change. signoff/trf_eco2.toml has a pattern that a frozen-only run accepted.
   - Own checks: the floorplan check, scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails (clk skew 1.761 ns). `make handoff-eco2` wrote every view and its checks pass, but the views are those of a layout that fails sign-off.
 - **ECO stage changes after eco1-3**, tried as run eco1-4 (runs/eco1-4.rst, commit e07efc3, not a make target): the revision's own cells take the drive their nets need, and new flops join leaves only up to the tree's largest sink count. Against eco1-3: setup at ss -9.607 ns (was -11.437 ns), slew 1,271 pins over at ss (was 1,452), clock pin slew 170.8 ps (was 201 ps), hold and frozen pass. Its sign-off ran on a copy of the configuration and is not the recorded verdict of trf_eco1.
-- **The closure issue's closing run** (runs/clean-1.rst, runs/clean-2.rst). A `make signoff` from a clean checkout. Its first attempt stopped on a fault in the project's route hook, now fixed (commit 8527af2). The second attempt reproduced route-14's detailed routing exactly (65,089 markers to 0 in 17 iterations) and was in the route hook's reroute at landing. Its clone was moved forward to the ECO scripts of edeaea8 before its ECO stages. The base's last steps, two ECO stages and three sign-off runs remain, which take longer than the rest of this session.
+- **The closure issue's closing run** (runs/clean-1.rst, runs/clean-2.rst). A `make signoff` from a clean checkout. Its first attempt stopped on a fault in the project's route hook, now fixed (commit 8527af2). The second attempt reproduced route-14's detailed routing exactly (65,089 markers to 0 in 17 iterations) and was in the route stage's timing ECO at landing. Its clone was moved forward to the ECO scripts of edeaea8 before its ECO stages. The base's last steps, two ECO stages and three sign-off runs remain, which take longer than the rest of this session.
 
 Figures below name their run. eco-2's come from the sign-off run above, with the layout built by the scripts of commit c800cdc. eco1-3's come from its sign-off run, with the layout built by the scripts of commit fd52cf1, and eco2-1's from its sign-off run, with the layout built by the same scripts in this checkout at ed370d2.
 
@@ -118,7 +118,7 @@ Closed:
 Open:
 - The issue's closing run: a clean-checkout `make signoff SIGNOFF_ARGS=--record` of the base and both revisions.
   - Its first attempt (clean-1) reproduced route-14 through detailed routing, then stopped on the route hook's fault, now fixed.
-  - The second attempt (clean-2) reproduced route-14's detailed routing again and was in the route hook's reroute at landing. Its ECO stages will use the scripts of edeaea8.
+  - The second attempt (clean-2) reproduced route-14's detailed routing again and was in the route stage's timing ECO at landing. Its ECO stages will use the scripts of edeaea8.
   - The base's sign-off (SIGNOFF OPEN) ran in this checkout's build folder on the layout of route-14 and eco-2.
 - Setup at ss: -2.096 ns on 311 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers (eco-2). No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow.
 - Slew and capacitance: 878 and 252 pins over at ss (eco-2), mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
