@@ -377,15 +377,45 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 838,308 (sign-off)
      - eco2-1.rst
    * - clean-2
-     - 8527af2 (clean clone), fast-forwarded to e07efc3, 2509c1c and edeaea8 while the base built, then to 6978560, 5c29912, fb0b1c9 and 5e3aaef before and in the ECO stages (ECO scripts and records only)
-     - make signoff from a clean checkout at 8 threads, resumed from global routing: detailed routing as in route-14 (65,089 markers to 0 in 17 iterations, 7,000 s), the route hook's diodes and reroute, the timing ECO (138 diodes, 0 markers after 33 passes) and the final stage; ECO 1's stage begun three times (see the record), in its antenna session at landing
-     - not reached
-     - not reached
-     - not reached
+     - 8527af2 (clean clone), fast-forwarded to e07efc3, 2509c1c and edeaea8 while the base built, to 6978560, 5c29912, fb0b1c9 and 5e3aaef before and in the ECO stages, and to 431dc63 (records only) before its last part; release 1.0
+     - make signoff from a clean checkout at 8 threads, resumed from global routing: detailed routing as in route-14 (65,089 markers to 0 in 17 iterations, 7,000 s), the route hook's diodes and reroute, the timing ECO (138 diodes, 0 markers after 33 passes) and the final stage; base sign-off SIGNOFF OPEN, 24 passed (antenna, slack, clocks, electrical open); make clock-report fails (clk skew 0.580 ns, link_clk pin slew 0.174 ns)
+     - -2.069 (sign-off, extracted)
+     - -186.4 (sign-off)
+     - +0.052 (sign-off)
      - 0 (as route-14)
-     - 0 markers (router, base)
-     - not reached
+     - clean (sign-off)
+     - 835,026 (sign-off)
      - clean-2.rst
+   * - clean-2 ECO 1
+     - 5e3aaef and 431dc63 (clean clone)
+     - make eco1 on clean-2's base: 143 cells, 287 nets; held route 15 markers after 24 passes, antenna session (205 nets freed at them, 74 diodes) 1 marker left from its 10th iteration to its 24th; sign-off SIGNOFF FAIL, 23 passed (routing and DRC fail on that marker; antenna, slack, clocks, electrical open); make clock-report fails (clk skew 0.557 ns, pin slew 0.186 ns)
+     - -8.954 (sign-off, extracted; the near-wire comparison)
+     - -237.8 (sign-off)
+     - +0.049 (sign-off)
+     - not run
+     - 1 marker, met2 spacing to VPWR (sign-off)
+     - 837,676 (sign-off)
+     - clean-2.rst
+   * - clean-2 ECO 2
+     - 431dc63 (clean clone)
+     - make eco2 on clean-2's ECO 1: 113 cells, 193 nets; held route 6,551 to 28 markers in 25 iterations, antenna session (597 nets freed at them, 26 diodes) to 0 markers in 8 iterations; sign-off SIGNOFF FAIL, 23 passed (routing and DRC fail on ECO 1's marker, slack fails on hold in the shift mode and setup at ss; antenna, clocks, electrical open); the freed link_clk port net was drawn 3 mm shorter, which moves link_clk 2.3 ns earlier
+     - -9.874 (sign-off, extracted; the quality flag)
+     - -292.9 (sign-off)
+     - -1.546 at ss in the shift mode (sign-off)
+     - not run
+     - 1 marker, ECO 1's (sign-off)
+     - 839,087 (sign-off)
+     - clean-2.rst
+   * - release-1.0
+     - 431dc63 (clean clone of clean-2)
+     - signoff run --release on clean-2's layouts: trf SIGNOFF FAIL, 25 passed; trf_eco1 SIGNOFF FAIL, 24 passed; trf_eco2 SIGNOFF FAIL, 24 passed
+     - as clean-2
+     - as clean-2
+     - as clean-2
+     - not run
+     - as clean-2
+     - as clean-2
+     - release-1.0.rst
    * - clockhold-1
      - 2509c1c (tests/eco_clock_hold.tcl)
      - the ECO stages' clock wire hold on the flow's gcd example: 14 buffers beside clock sinks, detailed route to 0 markers; 0 of 6 clock nets moved with the hold, 2 without (the control)
