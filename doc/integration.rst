@@ -3,7 +3,7 @@ Integration notes
 
 morava-trf is delivered as one hardened block (level ``trf``) for each of the sixteen sector chips. Two revisions are delivered: the base revision ``trf`` and ``trf_eco2``, which carries both later revisions. They share the outline, pins, macros, power grid and clock tree, so the chip's floorplan serves both, and only their netlists, timing views and parasitics differ. The die is 2,221.80 x 1,490.56 um, and every position in these notes is in the block's own coordinates, from the lower left corner of the die in R0. Signals route on met1 to met4 and the block's supply straps are on met4. Met5 belongs to the chip except for short supply straps over the SRAMs.
 
-The block is not signed off. Every figure here comes from the base's final layout of run eco-2 (the floorplan revision's build route-14 with the route stage's timing ECO, commit c800cdc), from the sign-off command's run on it and from the hand-off views that ``make handoff`` wrote from it. That layout misses setup at ss, slew and capacitance limits, clock pin slew on ten link_clk pins, clock skew and the antenna rule on 199 nets (see the run record of eco-2 and signoff/pending). The figures and views will be replaced by those of a signed-off run.
+The block is not signed off. Every figure here comes from the base's final layout of release 1.0 (commit 431dc63, built from a clean checkout by ``make signoff`` in run clean-2), from the sign-off command's run on it and from the hand-off views that ``make handoff-base`` wrote from it. That layout misses setup at ss, slew and capacitance limits, clock pin slew on ten link_clk pins, clock skew and the antenna rule on 215 nets (see the run records of clean-2 and release 1.0, and signoff/pending). The figures and views will be replaced by those of a signed-off run.
 
 Hand-off views
 --------------
@@ -31,7 +31,7 @@ Each timing view is written by ``write_timing_model`` in an OpenROAD session tha
 
 A view holds the setup and hold checks of every input against its clock, the clock-to-output delay of every output as a table over the output load, and the shortest and longest clock path from each clock pin. scan_en and scan_mode carry no arcs, because the functional mode holds them at 0. VPWR and VGND appear as plain input pins without timing.
 
-The abstract covers met1 to met4 over the whole block, so the chip routes no signal across it on those layers. On met5 it holds only the block's own shapes. The supply strap segments over the SRAMs are written as VPWR and VGND pin shapes on met5, since they lie on the chip's met5 straps (see Power), and each cell with a met5 pad is a met5 obstruction over its pins' extent. The base of eco-2 has none (0.000% of the outline is blocked on met5). The cover obstructions end at y = 1,479.92 um, the top of the block's shapes, which leaves the 10.64 um below the north edge of the outline free of shapes. The abstract carries no antenna figures, so the chip must repair antennas on the nets into the block's inputs itself.
+The abstract covers met1 to met4 over the whole block, so the chip routes no signal across it on those layers. On met5 it holds only the block's own shapes. The supply strap segments over the SRAMs are written as VPWR and VGND pin shapes on met5, since they lie on the chip's met5 straps (see Power), and each cell with a met5 pad is a met5 obstruction over its pins' extent. The base of clean-2 has none (0.000% of the outline is blocked on met5). The cover obstructions end at y = 1,479.92 um, the top of the block's shapes, which leaves the 10.64 um below the north edge of the outline free of shapes. The abstract carries no antenna figures, so the chip must repair antennas on the nets into the block's inputs itself.
 
 ``make handoff`` fails when any file is missing or empty, and checks what it wrote:
 
@@ -40,23 +40,23 @@ The abstract covers met1 to met4 over the whole block, so the chip routes no sig
 - both netlists link in OpenSTA with the database's instance and port counts, trf.v with every cell resolved
 - each SPEF reads back onto the final database with no name that the database lacks, and every driver with a load is annotated
 
-On the base's final database of eco-2 every check passed, and the views had these clock-to-output delays at the lightest load (rising output):
+On the base's final database of clean-2 every check passed, and the views had these clock-to-output delays at the lightest load (rising output):
 
 ===============  ========  ========  ========
 Output           slow      typical   fast
 ===============  ========  ========  ========
-cand_ready       5.303 ns  2.898 ns  1.895 ns
-link_valid       2.263 ns  1.257 ns  0.808 ns
-link_last        2.338 ns  1.297 ns  0.835 ns
-link_data[0]     2.343 ns  1.292 ns  0.827 ns
-scan_out[0]      5.191 ns  2.801 ns  1.806 ns
-scan_out[5]      4.050 ns  2.202 ns  1.388 ns
+cand_ready       5.292 ns  2.891 ns  1.893 ns
+link_valid       2.298 ns  1.277 ns  0.820 ns
+link_last        2.373 ns  1.318 ns  0.847 ns
+link_data[0]     2.378 ns  1.313 ns  0.839 ns
+scan_out[0]      5.176 ns  2.793 ns  1.800 ns
+scan_out[5]      4.063 ns  2.211 ns  1.393 ns
 ===============  ========  ========  ========
 
 Pins
 ----
 
-Every signal pin is a rectangle at the die edge, on met3 at the west and east edges and on met2 at the south edge. The table is generated from the base revision's final database of eco-2 by ``scripts/handoff_pins.tcl`` (``make handoff-pins``) and is replaced by a new run of it, not edited. Positions are the pins' centers in block coordinates, along the edge.
+Every signal pin is a rectangle at the die edge, on met3 at the west and east edges and on met2 at the south edge. The table is generated from the base revision's final database of clean-2 by ``scripts/handoff_pins.tcl`` (``make handoff-pins``) and is replaced by a new run of it, not edited. Positions are the pins' centers in block coordinates, along the edge.
 
 ===============  =========  ======  =====  =================================  ==========  ===========
 Pins             Direction  Edge    Layer  Position (um)                      Pitch (um)  Size (um)
@@ -96,30 +96,30 @@ shift         both      40 ns (25 MHz)             one tester waveform on both p
 
 Both clocks should come from roots at the south edge of the center column, where their pins are. The only crossings inside the block are the record FIFO and the reset synchronizers, so the chip needs no relation between the two clocks.
 
-The clock report of the base of eco-2 (``make clock-report``, extracted parasitics) gives the late arrival of the rising edge at each clock pin inside the block, with the derates of the constraints and their driving cell (sky130_fd_sc_hd__buf_4) at the clock pin. Skew is the largest arrival less the smallest:
+The clock report of the base of clean-2 (``make clock-report``, extracted parasitics) gives the late arrival of the rising edge at each clock pin inside the block, with the derates of the constraints and their driving cell (sky130_fd_sc_hd__buf_4) at the clock pin. Skew is the largest arrival less the smallest:
 
 ========  ========  ==================  =====  =====  =====  =====
 Corner    Clock     Pins                Min    Mean   Max    Skew
 ========  ========  ==================  =====  =====  =====  =====
-ss        clk       8,397 registers     4.365  4.668  5.070  0.705
-ss        clk       8 SRAM clock pins   4.295  4.595  4.773  0.478
-ss        link_clk  149 registers       3.954  4.016  4.479  0.526
-ff        clk       8,397 registers     1.681  1.801  1.956  0.276
-ff        clk       8 SRAM clock pins   1.646  1.771  1.863  0.217
-ff        link_clk  149 registers       1.511  1.541  1.738  0.227
+ss        clk       8,397 registers     4.235  4.546  4.751  0.516
+ss        clk       8 SRAM clock pins   4.171  4.446  4.664  0.493
+ss        link_clk  149 registers       4.049  4.108  4.555  0.506
+ff        clk       8,397 registers     1.638  1.755  1.850  0.212
+ff        clk       8 SRAM clock pins   1.603  1.718  1.822  0.219
+ff        link_clk  149 registers       1.549  1.577  1.768  0.218
 ========  ========  ==================  =====  =====  =====  =====
 
-All figures are in ns. Over registers and SRAM clock pins together, clk spreads 0.774 ns at ss, above the specification's 0.5 ns, and the worst clock pin slew at tt is 0.134 ns on clk and 0.181 ns on link_clk (limit 0.150 ns, ten link_clk pins over). The timing views give the clock paths without the driving cell and without derates, which is what the chip's tree must balance against (shortest and longest path of the rising edge, in ns, from the views of eco-2's base):
+All figures are in ns. Over registers and SRAM clock pins together, clk spreads 0.580 ns at ss, above the specification's 0.5 ns, and the worst clock pin slew at tt is 0.134 ns on clk and 0.174 ns on link_clk (limit 0.150 ns, ten link_clk pins over). The timing views give the clock paths without the driving cell and without derates, which is what the chip's tree must balance against (shortest and longest path of the rising edge, in ns, from the views of clean-2's base):
 
 ========  ===============  ===============
 Corner    clk              link_clk
 ========  ===============  ===============
-slow      3.044 to 3.784   1.337 to 1.842
-typical   1.722 to 2.105   0.787 to 1.081
-fast      1.134 to 1.370   0.511 to 0.699
+slow      3.037 to 3.577   1.374 to 1.865
+typical   1.717 to 2.019   0.808 to 1.094
+fast      1.132 to 1.335   0.523 to 0.707
 ========  ===============  ===============
 
-The clock pins load the chip's clock tree with 0.26 pF (clk) and 0.67 pF (link_clk) at the slow corner. With the driving cell and derates of the constraints, link_clk arrives about 2.5 ns later at ss than the views give, so a driver weaker than sky130_fd_sc_hd__buf_4 lengthens the block's insertion delay beyond the clock report's figures.
+The clock pins load the chip's clock tree with 0.23 pF (clk) and 0.69 pF (link_clk) at the slow corner. With the driving cell and derates of the constraints, link_clk arrives about 2.5 ns later at ss than the views give, so a driver weaker than sky130_fd_sc_hd__buf_4 lengthens the block's insertion delay beyond the clock report's figures.
 
 Port budgets
 ------------
@@ -168,12 +168,12 @@ The block has one supply pair, VPWR and VGND, at 1.80 V nominal. Its grid is met
 
 The chip's met5 grid must be 3.2 um straps at a pitch of 180 um, VPWR centered at y = 45 + 180k um and VGND at y = 135 + 180k um in block coordinates, so that its straps land on the block's met4 straps and coincide with its met5 segments over the SRAMs. A chip grid at another pitch or offset would cross those segments with the other net. The block must therefore be placed, in R0 or MY, with its y origin in chip coordinates equal to the center of a chip VPWR met5 strap less 45 um, modulo 180 um. With the chip's VPWR straps centered at y = 45 + 180n um, for example, the block's origin lies on a multiple of 180 um. The static drop is taken with the block fed at the via4 crossings of the chip's straps with the block's met4 straps, 167 for VPWR and 128 for VGND (``signoff/trf.feeds.toml``, written by ``scripts/feed_points.tcl`` from the floorplan without the strap pieces that the final grid drops over the channels), with each SRAM taken at 6 mW when active. The block's share of the chip's drop budget is 3% of each rail, and the chip's grid above it must keep its own drop within the rest, because the two drops add.
 
-The block drew 136.5 mW at tt, 1.80 V, 25 C in sign-off's power check of the base of eco-2, with the activity of the testbench's workload run in the functional mode. The sign-off command's static drop on that layout, from those feed points, was 3.54 mV (0.20%) on VPWR and 4.93 mV (0.27%) on VGND (run eco-2, ``signoff run --only grid,ir``), so the block takes about a tenth of its 3% share of each rail and leaves the rest to the chip's grid. SRAM power is the figure stated for the sign-off run, so the drop near the macros is an estimate.
+The block drew 136.6 mW at tt, 1.80 V, 25 C in sign-off's power check of the base of clean-2, with the activity of the testbench's workload run in the functional mode. The sign-off command's static drop on that layout, from those feed points, was 3.55 mV (0.20%) on VPWR and 4.93 mV (0.27%) on VGND (the base's sign-off run in clean-2), so the block takes about a tenth of its 3% share of each rail and leaves the rest to the chip's grid. SRAM power is the figure stated for the sign-off run, so the drop near the macros is an estimate.
 
 Test
 ----
 
-Full scan uses six chains from scan_in[5:0] to scan_out[5:0], of 1,424 and 1,425 flops each in the base's final netlist (eco-2). The later revisions add their new flops to the chains within 2% of the shortest chain. The core flops fill chains 0 to 5, and the link-domain flops sit at the tail of chain 5 behind a lockup latch, so scan_out[5] is timed against link_clk. No chain ends on a synchronizer's first stage.
+Full scan uses six chains from scan_in[5:0] to scan_out[5:0], of 1,424 and 1,425 flops each in the base's final netlist (clean-2). The later revisions add their new flops to the chains within 2% of the shortest chain. The core flops fill chains 0 to 5, and the link-domain flops sit at the tail of chain 5 behind a lockup latch, so scan_out[5] is timed against link_clk. No chain ends on a synchronizer's first stage.
 
 ================  ========  =========  ===================================================================
 Mode              scan_en   scan_mode  Clocks and behaviour
@@ -203,7 +203,8 @@ What was not checked
 --------------------
 
 - The SRAMs have a typical view only, with a 10% derate in the constraints. Every timing figure that involves an SRAM is an estimate, and the slow and fast views use that same typical SRAM view.
-- The views come from the base of eco-2, which is not signed off. It misses setup by 2.096 ns at ss on 311 endpoints, breaks slew limits on 878 pins and capacitance limits on 252 at ss, clock pin slew on ten link_clk pins (170.7 ps at tt), the clock skew target (0.774 ns at ss) and the antenna rule on 199 nets, among them SRAM inputs (signoff/pending). Hold, the grid, LVS, DRC, routing and the static drop pass. The figures in these notes carry those faults.
+- The views come from the base of clean-2 (release 1.0), which is not signed off. It misses setup by 2.069 ns at ss on 316 endpoints, breaks slew limits on 859 pins and capacitance limits on 252 at ss, clock pin slew on ten link_clk pins (166.8 ps at tt), the clock skew target (0.580 ns at ss) and the antenna rule on 215 nets, among them SRAM inputs (signoff/pending). Hold, the grid, LVS, DRC, routing and the static drop pass. The figures in these notes carry those faults.
 - The GDS carries the flow's metal density fill on met1 to met4 (datatype 28). The sign-off command's DRC did not check density, so the chip's density check must include the block's area.
 - The timing views hold no power data, and they model the functional mode only. Capture mode is not timed.
-- The views of trf_eco2 were written by ``make handoff-eco2`` from run eco2-1, and the hand-off checks pass on them. That layout fails sign-off: hold by 1.076 ns at ss (clock wires that the ECO's route moved), setup by 5.723 ns at tt and 21.471 ns at ss on the quality flag, and the base's and ECO 1's open items (signoff/pending). Its clock report gives 1.761 ns of clk skew at ss. These views are not for integration; they are written again from the next ECO 2 layout.
+- The views of trf_eco2 were written by ``make handoff-eco2`` from clean-2's ECO 2 layout (release 1.0), and every hand-off check passes on them. That layout fails sign-off: hold in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers, setup at ss by 9.874 ns on the quality flag, one met2 spacing marker that ECO 1 left, and the base's and ECO 1's open items (signoff/pending). Its link_clk port net is routed directly (604 um), where the base's runs 3,630 um, so its link_clk insertion is about 2.3 ns shorter at ss than the base's (its views' clock-to-output on link_valid is 1.882 ns slow and 0.665 ns fast against the base's 2.298 and 0.820 ns), and a chip that integrates both revisions cannot take one clock figure for both. These views are not for integration; they are written again from the next ECO 2 layout.
+- In the base, the link_clk port net runs 3,630 um from the pin to clkbuf_0_link_clk, 597 um away, and loads the pin with about 0.69 pF at ss. That detour is in the link_clk insertion delays above. A later base build that routes the net directly shortens link_clk's insertion by about 2.3 ns at ss, and the chip's tree must then be balanced again.

@@ -2,87 +2,65 @@
 
 morava-trf is the drift-time calibration refitter of the straw-tracker sector chip. It takes track candidates from the pattern finder, refits each with a two-parameter Kalman filter over up to 32 hits and four passes, using a calibrated drift radius table, and sends a 128-bit record for every candidate to the DAQ link. It is one flat block in sky130hd at 80 MHz with six 512x32 SRAM macros, written in SystemVerilog and laid out with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![base layout after the timing ECO](runs/eco-2_layout.png)
+![base layout of release 1.0](runs/clean-2_layout.png)
 
-The picture is the base revision's final layout of run eco-2 (not signed off): the two SRAM stacks at the sides, the logic in the center column between them and in the south strip below them.
+The picture is the base revision's final layout of release 1.0 (run clean-2, not signed off): the two SRAM stacks at the sides, the logic in the center column between them and in the south strip below them.
 
 ## Status
 
-Nothing is signed off. The base's and ECO 1's verdicts are SIGNOFF OPEN, ECO 2's is SIGNOFF FAIL, and every miss has its row in signoff/pending. This README's figures come from the runs that each line names; the text was written at commit 5e3aaef and its successors.
+Nothing is signed off. This README's figures come from the runs that each line names; the text was written in the commits that record release 1.0, the first after 431dc63.
 
-- **Base revision.** The final layout is route-14 (the full build of the revised floorplan, runs/route-14.rst) with the route stage's timing ECO (run eco-2, runs/eco-2.rst; scripts of commit c800cdc).
-  - `signoff run signoff/trf.toml -j 6 --record`, in this checkout's build folder: **SIGNOFF OPEN**, 25 checks passed. Open: antenna, slack (setup), clocks (clock pin slew), and electrical (slew and capacitance).
-  - Hold, removal, the grid, LVS, DRC and the static drop pass: 0.20% on VPWR and 0.27% on VGND.
-  - The project's own checks on the layout:
-    - Pass: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run, the pictures and `make handoff-base`.
-    - Fail: `make clock-report`, on clk skew (0.774 ns) and link_clk pin slew (0.181 ns). Both are listed.
-- **ECO 1 (near-wire update), run eco1-3 (runs/eco1-3.rst).** `make eco1` on that base, with the scan hold step of commit fd52cf1.
-  - The stage added 124 cells and moved none; 16 of the cells are delay cells on stitched scan inputs. The chains end within 1.97% of the shortest, and 263 nets were routed to no markers.
-  - `signoff run signoff/trf_eco1.toml -j 4 --record`: **SIGNOFF OPEN**, 26 passed. Hold now passes in every mode and corner (eco1-2 had missed it by 0.089 ns), and so do frozen, DRC, LVS, grid, IR, routing, bench, mutants and the goals.
-  - Open:
-    - setup, -11.437 ns at the near-wire comparison, the specification's known miss
-    - slew and capacitance on the revision's own long nets, on top of the base's
-    - clock pin slew, 201 ps on the leaf that its flops join
-    - antennas, 212 nets
-  - The project's own checks on ECO 1's layout: the floorplan check (center column listed), scan shift, the broken-chain check, the four-state reset run and the pictures pass. `make clock-report` fails on clk skew (0.762 ns) and clock pin slew (0.203 ns on the revision's leaf, 0.181 ns on link_clk).
-- **ECO 2 (chi-square flag), run eco2-1 (runs/eco2-1.rst).** `make eco2` on ECO 1's layout of eco1-3, with the stage scripts of fd52cf1.
-  - The stage added 85 cells (16 of them delay cells) and moved none. The chains end within 1.96% of the shortest, and 165 nets were routed to no markers.
-  - `signoff run signoff/trf_eco2.toml -j 4 --record`: **SIGNOFF FAIL**, 25 passed. Failed: slack and frozen. Open: antenna, clocks, electrical.
-  - Hold fails by 1.076 ns at ss (0.450 ns at ff). The stage's detailed route had rerouted 49 clock nets of the frozen tree, one of them to 2.2 times its capacitance, which delays a whole gated branch. The stage now holds every unchanged net as a special net through its routes (below).
-  - Setup fails at tt by 5.723 ns and misses at ss by 21.471 ns on the new flag's path. A base cell drives the revision's comparator, up to 512 um away, with 14 ns of slew. The stage may not resize base cells. Commit edeaea8 puts a buffer beside each base driver whose net reaches new cells more than 100 um away (28 such buffers for ECO 2, 17 for ECO 1 where the budget binds). The trials below route it; none has reached sign-off yet.
-  - Frozen failed on a frozen.except pattern that matched no change. signoff/trf_eco2.toml has a pattern that a frozen-only run accepted.
-  - Own checks: the floorplan check, scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails (clk skew 1.761 ns). `make handoff-eco2` wrote every view and its checks pass, but the views are those of a layout that fails sign-off.
-- **ECO stage changes after eco1-3**, tried as run eco1-4 (runs/eco1-4.rst, commit e07efc3, not a make target): the revision's own cells take the drive their nets need, and new flops join leaves only up to the tree's largest sink count. Against eco1-3: setup at ss -9.607 ns (was -11.437 ns), slew 1,271 pins over at ss (was 1,452), clock pin slew 170.8 ps (was 201 ps), hold and frozen pass. Its sign-off ran on a copy of the configuration and is not the recorded verdict of trf_eco1.
-- **The ECO stages' routes hold the unchanged nets** (commits 740019f, 6978560, 5c29912, fb0b1c9, 860ac23, 5e3aaef; runs/wirehold-1.rst, runs/eco2-hold.rst).
-  - Every routed net that the revision leaves unchanged is held as a special net through the detailed route, so the router draws only the changed nets and those beside new cells. The held wire is detached and attached again afterwards, so the frozen tree's clock wires keep their geometry.
-  - The antenna round runs in a second session (flow/eco_antenna.tcl), and the held route stops after 24 passes; the second session frees the nets at any marker that the first left.
-  - On the flow's gcd example no held net and no clock net moved, and both routes ended at no markers; the control, without the hold, moved 13 nets, 2 of them clock nets (run wirehold-1).
-  - At full size, on the chi-square flag (trials eco2g to eco2j on eco1-3's layout), a held pass took about 2 minutes against about 6, but the last markers stayed: 54 with the first release rule (eco2h), 1 from pass 39 with the wider one (eco2i). Trial eco2j runs the committed form: its held route left 7 markers after 24 passes, and the antenna session's route, with the nets at those markers freed, ended at no markers. A padding check then stopped that session (fixed in 5e3aaef), and the session ran again to the same route and on to GDS.
-  - eco2j's sign-off, on a copy of trf_eco2 with eco2j's paths (not the recorded verdict; runs/eco2-hold.rst):
-    - hold passes at ss and ff and misses by 3.5 ps at tt on one base path (eco2-1: -1.076 ns at ss);
-    - setup at tt passes (eco2-1: -5.723 ns);
-    - setup at ss is -11.428 ns, ECO 1's known miss at the near-wire comparison;
-    - frozen, routing, DRC and LVS pass; the verdict is SIGNOFF FAIL, 26 passed (failed: antenna, slack, clocks, electrical, and the record item, since the copy is not recorded);
-    - still failing: clock pin slew (200.97 ps on ECO 1's leaf), slew and capacitance (1,595 and 323 pins at ss, worst the new cfg_chi2_limit enable at 8.937 ns), and 222 antenna nets;
-    - `make clock-report`: clk skew 0.813 ns at ss (eco2-1: 1.761 ns).
-  - The FIXED clock wires of 2509c1c ended trial eco2g with a crash in their release after the antenna round, and are gone.
-- **The closure issue's closing run** (runs/clean-1.rst, runs/clean-2.rst). A `make signoff` from a clean checkout. Its first attempt stopped on a fault in the project's route hook, now fixed (commit 8527af2). The second attempt (clean-2) reproduced route-14's detailed routing exactly (65,089 markers to 0 in 17 iterations). In this session it finished the base: the timing ECO's routes ended at 0 markers and the final stage at 00:31. Its base differs from eco-2 from the route hook on (138 diodes in the timing ECO against 71). Its clone was moved forward to the ECO scripts of fb0b1c9, then of 5e3aaef. ECO 1's held route ended at 15 markers, and its antenna session was stopped before the padding check that stopped eco2j. make redid ECO 1's route session, whose scripts the last move changed, to the same 15 markers, and was in its antenna session at landing. ECO 2's stage and the three sign-off runs remain.
+**Release 1.0 is commit 431dc63**, built from a clean checkout by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run clean-2, runs/clean-2.rst), then checked by `signoff run <configuration> --release` for trf, trf_eco1 and trf_eco2 (runs/release-1.0.rst). It goes out with its misses listed:
 
-Figures below name their run. eco-2's come from the sign-off run above, with the layout built by the scripts of commit c800cdc. eco1-3's come from its sign-off run, with the layout built by the scripts of commit fd52cf1, and eco2-1's from its sign-off run, with the layout built by the same scripts in this checkout at ed370d2.
+| Configuration | Recorded verdict (clean-2, `--record`) | Release verdict (`--release`) |
+|---|---|---|
+| trf (base) | SIGNOFF OPEN, 24 passed; open: antenna, slack, clocks, electrical | SIGNOFF FAIL, 25 passed; failed: antenna, slack, clocks, electrical |
+| trf_eco1 (near-wire update) | SIGNOFF FAIL, 23 passed; failed: routing and drc (one met2 spacing marker, listed since in signoff/pending); open: antenna, slack, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, antenna, drc, slack, clocks, electrical |
+| trf_eco2 (both revisions) | SIGNOFF FAIL, 23 passed; failed: routing, drc (ECO 1's marker) and slack (setup at ss, and hold in the shift mode on four link_clk to clk crossings); open: antenna, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, antenna, drc, slack, clocks, electrical |
+
+The release bars let nothing stay open, so every pending row fails them. Every miss of the three configurations now has its row in signoff/pending, with its figure from clean-2 and its cause. At 431dc63 the rows still carried the figures of eco-2, eco1-3 and eco2-1, and ECO 1's marker and ECO 2's shift-mode hold had none; that is why the recorded ECO verdicts are SIGNOFF FAIL.
+
+- **Base.** Setup at ss misses by 2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. Slew and capacitance limits are broken on 859 and 252 pins at ss, mostly long nets into and out of the SRAMs. Ten link_clk pins have 166.8 ps of clock slew at tt (limit 150 ps), and 215 nets break the antenna rule. Hold (+0.052 ns worst), routing, DRC, LVS, the grid and the static drop (0.274% on VGND, 0.197% on VPWR) pass. The project's own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.580 ns at ss against 0.5 ns) and link_clk pin slew (0.174 ns).
+- **ECO 1.** `make eco1` added 143 cells (108 of the changed logic with 34 flops, 17 branch buffers, 18 scan hold delay cells) and moved none; the chains end within 1.97% of the shortest. Hold passes (+0.049 ns). Setup at ss is -8.954 ns at the near-wire comparison, the specification's known miss (eco1-3: -11.437 ns). The ECO's antenna session left one met2 spacing marker between a net that it had freed and a VPWR via stack, which fails routing and DRC. Slew, capacitance, clock pin slew (184.7 ps on the revision's leaves) and 221 antenna nets are open. `make clock-report` fails on clk skew (0.557 ns) and pin slew.
+- **ECO 2.** `make eco2` on ECO 1's layout added 113 cells (69 of the changed logic with 19 flops, 28 branch buffers, 16 scan hold delay cells) and moved none; the chains end within 1.96% of the shortest. Its two routes ended at 0 markers, but ECO 1's marker stays. Setup at tt passes; setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that arrives late in the cycle. Hold fails in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers: the stage's route left the link_clk port net to the router, which drew it in 604 um where the base has a 3,630 um detour, so link_clk's tree arrives about 2.3 ns earlier. The functional mode passes hold, and frozen, LVS and the grid pass. Slew (worst the enable of the new chi2_limit flops, 9.06 ns), capacitance, clock pin slew and 225 antenna nets are open. Own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.579 ns) and pin slew (clk 0.186 ns, link_clk 0.180 ns), and gives link_clk a mean insertion of 1.906 ns at ss against the base's 4.108 ns.
+- **Earlier runs.** The base of eco-2 (route-14 with the timing ECO, runs/eco-2.rst), ECO 1's eco1-3 and ECO 2's eco2-1 were the recorded verdicts before clean-2; the ECO stages' held routes were developed on trials eco2g to eco2j (runs/eco2-hold.rst) and tests/eco_wire_hold.sh (run wirehold-1). runs/README.rst lists every run.
+
+Figures below come from clean-2's sign-off runs and own checks at commit 431dc63 unless the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| throughput | at least 1.1 tracks per us | 1.111 (72.0 cycles per track) | eco-2 sign-off, bench `test=workload` |
-| testbench, gate-level runs | every run passes | 13 of 13, gatesim 18 of 18 | eco-2 sign-off |
-| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 19 of 20 at 99eb58c) | eco-2 sign-off, `make mutants` |
-| coverage | 90% of lines and branches | pass | eco-2 sign-off |
-| equivalence, crossings, constraints, exceptions | pass | pass | eco-2 sign-off |
-| cells | 76,000 planned, at most 1.5 times | 97,191 | eco-2 sign-off, synthesis |
+| throughput | at least 1.1 tracks per us | 1.111 (72.0 cycles per track) | clean-2 base sign-off, bench `test=workload` |
+| testbench, gate-level runs | every run passes | 13 of 13, gatesim 18 of 18 | clean-2 base sign-off |
+| mutants | 26 of 30 and 14 of 20 | pass (27 of 30, 19 of 20) | clean-2 base sign-off |
+| coverage | 90% of lines and branches | 98.7% of lines, 98.0% of branches | clean-2 base sign-off |
+| equivalence, crossings, constraints, exceptions | pass | pass | clean-2 base sign-off |
+| cells | 76,000 planned, at most 1.5 times | 97,191 | clean-2 base sign-off, synthesis |
 | utilization at the start | 44% | 43.9% | scripts/check_floorplan.tcl |
-| center column | at most 50% | 59.1% after placement repair (route-4), 64.2% of placed cells in the final layout (listed) | scripts/check_floorplan.tcl |
+| center column | at most 50% | 59.1% after placement repair (route-4), 64.2% of placed cells in the final layout (listed) | scripts/check_floorplan.tcl, clean-2 base |
 | aspect ratio | 1.5:1 | 1.499 | scripts/check_floorplan.tcl |
-| setup at ss, 1.60 V, 100 C, OCV | 0 | -2.096 ns, 311 endpoints, 186.9 ns in all (listed) | eco-2 sign-off |
-| hold, removal | 0 | +0.020 ns worst, every mode and corner | eco-2 sign-off |
-| slew and capacitance | Liberty and SDC limits | 878 and 252 pins over at ss (listed) | eco-2 sign-off |
-| clock pin slew at tt | 150 ps | 170.7 ps on 10 link_clk pins (listed) | eco-2 sign-off |
-| clock skew at ss, registers and SRAM pins | 0.5 ns | 0.774 ns on clk, 0.705 ns over registers alone (listed) | eco-2, `make clock-report` |
-| SRAM clock pin to its driver | 100 um | every pin within it | eco-2, `make clock-report` |
-| port skew | 0.5 ns (func) | 0.115 ns on clk, 0.062 ns on link_clk at ss | eco-2 sign-off |
+| setup at ss, 1.60 V, 100 C, OCV | 0 | -2.069 ns, 316 endpoints, 186.4 ns in all (listed) | clean-2 base sign-off |
+| hold, removal | 0 | +0.052 ns worst, every mode and corner | clean-2 base sign-off |
+| slew and capacitance | Liberty and SDC limits | 859 and 252 pins over at ss (listed) | clean-2 base sign-off |
+| clock pin slew at tt | 150 ps | 166.8 ps on 10 link_clk pins (listed) | clean-2 base sign-off |
+| clock skew at ss, registers and SRAM pins | 0.5 ns | 0.580 ns on clk, 0.516 ns over registers alone (listed) | clean-2 base, `make clock-report` |
+| SRAM clock pin to its driver | 100 um | every pin within it | clean-2 base, `make clock-report` |
+| port skew | 0.5 ns (func) | 0.125 ns on clk, 0.059 ns on link_clk at ss | clean-2 base sign-off |
 | global route overflow | 0 with reserves of 0.45 on met1 and 0.35 on met2 | 0 at 0.35 and 0.30; 324 at the plan's reserves (route-4) | route-14, route-4 |
 | setup at ss with global-route parasitics, before detailed routing | within about 0.1 ns of 0 | -2.177 ns, missed by four attempts (listed) | route-9 |
-| detailed routing | no markers | 0; routing check passed | eco-2 sign-off |
-| antennas | clean | 199 nets (listed) | eco-2 sign-off |
-| power grid | one piece per net | pass | eco-2 sign-off |
-| static IR drop | 3% per rail | VPWR 0.20% (3.54 mV), VGND 0.27% (4.93 mV) | eco-2 sign-off |
-| DRC | clean | clean, fill in the GDS (density not checked by the deck) | eco-2 sign-off |
-| LVS | clean | clean | eco-2 sign-off |
-| power | reported | 136.5 mW at tt | eco-2 sign-off |
-| scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | eco-2, `make scan-shift`, `scan-shift-bad`, `reset-x` |
-| ECO 1: cells added, moved; chains | 150, 300; within 2% | 124 (16 scan hold delay cells among them; 110 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | eco1-3 sign-off and stage log |
-| ECO 1: hold | 0 | +0.020 ns worst, every mode and corner (eco1-2: -0.089 ns at ff) | eco1-3 sign-off |
-| ECO 2: cells added, moved; chains | 150, 300; within 2% | 85 (16 scan hold delay cells among them; 29 antenna diodes besides, not counted), 0; 1,425 to 1,453 (1.96% of the shortest) | eco2-1 sign-off and stage log |
-| ECO 2: hold | 0 | -1.076 ns at ss, -0.450 ns at ff (listed; the ECO's route moved clock wires) | eco2-1 sign-off |
-| ECO 2: setup at tt and ss | 0 | -5.723 ns at tt, -21.471 ns at ss on the new flag (listed) | eco2-1 sign-off |
+| detailed routing | no markers | 0; routing check passed | clean-2 base sign-off |
+| antennas | clean | 215 nets (listed) | clean-2 base sign-off |
+| power grid | one piece per net | pass | clean-2 base sign-off |
+| static IR drop | 3% per rail | VPWR 0.197% (3.55 mV), VGND 0.274% (4.93 mV) | clean-2 base sign-off |
+| DRC | clean | clean, fill in the GDS (density not checked by the deck) | clean-2 base sign-off |
+| LVS | clean | clean | clean-2 base sign-off |
+| power | reported | 136.6 mW at tt | clean-2 base sign-off |
+| scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | clean-2 base, `make scan-shift`, `scan-shift-bad`, `reset-x` |
+| ECO 1: cells added, moved; chains | 150, 300; within 2% | 143 (18 scan hold delay cells and 17 branch buffers among them; 74 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | clean-2 ECO 1 stage log |
+| ECO 1: hold; setup at ss | 0; 0 | +0.049 ns; -8.954 ns at the near-wire comparison (listed) | clean-2 ECO 1 sign-off |
+| ECO 1: routing and DRC | no markers | 1 met2 spacing marker (listed) | clean-2 ECO 1 sign-off |
+| ECO 2: cells added, moved; chains | 150, 300; within 2% | 113 (16 scan hold delay cells and 28 branch buffers among them; 26 antenna diodes besides, not counted), 0; 1,425 to 1,453 (1.96% of the shortest) | clean-2 ECO 2 stage log |
+| ECO 2: hold; setup at tt and ss | 0 | hold -1.546 ns at ss in the shift mode (listed), functional mode passes; setup passes at tt, -9.874 ns at ss on the quality flag (listed) | clean-2 ECO 2 sign-off |
+| ECO 2: routing and DRC | no markers | 1 marker, ECO 1's (listed) | clean-2 ECO 2 sign-off |
 
 ## RTL freeze
 
@@ -120,38 +98,32 @@ Closed:
 - The timing ECO runs in the route stage, hold in the shift mode on its own constraints first, then the func mode, with the port budgets counted from the mean clock arrival in both (eco-1).
 - The timing ECO on route-14 (eco-2): hold and removal pass in both modes at every corner, the clock leaf buffers that legalization had left 102 to 266 um from their registers stand beside them, and track 6's 864.7 ps of clock slew and the hold misses that it caused are gone.
 - The grid is one piece per net and LVS is clean: the floating strap pieces over the channels are removed (flow/pdn_channels.tcl), and the feed points leave them out (scripts/feed_points.tcl). The static drop is measured: 0.20% on VPWR and 0.27% on VGND, against 3% (eco-2).
-- `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It has not yet run from a clean checkout.
-- `make handoff-base` on the base of eco-2: every view written and checked, and the integration notes carry its pins, clock figures, clock-to-output delays, power and drop.
+- `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It ran from a clean checkout in clean-2 (commit 431dc63).
+- `make handoff-base` on the base of eco-2, and then on the base of clean-2: every view written and checked, and the integration notes carry clean-2's pins, clock figures, clock-to-output delays, power and drop.
 - The ECO stages' chain spread is measured against the shortest chain, and their antenna round repairs only the revision's own nets.
 - The ECO stages put a delay cell in front of each stitched scan input with less than 0.25 ns of hold slack by the estimate. With it, ECO 1 passes hold in every mode and corner (eco1-3, commit fd52cf1).
 - The route stage's hook runs the diode repair at the global level. The first clean-checkout make had stopped there (clean-1, commit 8527af2).
 - The ECO stages size the revision's own cells to the drive their nets need and keep each clock leaf within the tree's largest sink count (commit e07efc3, trial eco1-4). They put a buffer beside each base driver whose net reaches new cells more than 100 um away (commit edeaea8), and hold every unchanged net as a special net through their detailed routes, with the antenna round in a session of its own (commits 740019f to fb0b1c9; tests/eco_wire_hold.sh passes on the flow's gcd example and fails on its control, run wirehold-1).
 - ECO 2's stage ran to its final layout and was signed off (eco2-1, SIGNOFF FAIL, every miss listed), with its own checks and `make handoff-eco2`.
+- The closure issue's closing run, clean-2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout built the base from synthesis and both revisions from it, and recorded the three verdicts in runs/signoff.csv (runs/clean-2.rst). The base is SIGNOFF OPEN with its misses listed; the run does not close the closure issue (see Open).
+- Release 1.0, commit 431dc63: the release runs of all three configurations (runs/release-1.0.rst), and `make handoff-base` and `make handoff-eco2` on clean-2's layouts, every hand-off check passing. The release goes out with its misses listed.
 
 Open:
-- The issue's closing run: a clean-checkout `make signoff SIGNOFF_ARGS=--record` of the base and both revisions.
-  - Its first attempt (clean-1) reproduced route-14 through detailed routing, then stopped on the route hook's fault, now fixed.
-  - The second attempt (clean-2) finished the base and was in ECO 1's antenna session at landing, with the scripts of 5e3aaef.
-  - The base's sign-off (SIGNOFF OPEN) ran in this checkout's build folder on the layout of route-14 and eco-2.
-- Setup at ss: -2.096 ns on 311 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers (eco-2). No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1). The bar stays listed, as the requirements allow.
-- Slew and capacitance: 878 and 252 pins over at ss (eco-2), mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
-- Antennas: 199 nets (eco-2). 193 pins need more than the 8 diodes a pin may take, among them SRAM inputs on channel routes with ratios up to 40,131, which need the wire broken by a layer change near the pin; `repair_antennas -jumper_only` inserted none (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
-- Clock pin slew: ten link_clk pins at up to 170.7 ps at tt (limit 150 ps). The leaf clkbuf_4_1__f_link_clk drives the record FIFO's registers and, 636 um away, the buffer that flow/clock_balance.tcl placed for the far link_clk loads; that buffer needs a branch of its own (eco-2). Clock skew at ss over registers and SRAM pins is 0.774 ns against 0.5 ns (`make clock-report`, eco-2).
-- flow/pdn_channels.tcl runs at the end of the timing ECO and belongs in the floorplan's grid step; it moves there with the next full build, which rebuilds every stage.
+- The closure issue's goal, SIGNOFF PASS at level trf with the project's own checks passing, is not met. clean-2's base is SIGNOFF OPEN, and `make clock-report` fails. Its misses, each in signoff/pending:
+  - Setup at ss: -2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1).
+  - Slew and capacitance: 859 and 252 pins over at ss, mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
+  - Antennas: 215 nets, among them SRAM inputs on channel routes with ratios up to 40,131 (route-14), which need the wire broken by a layer change near the pin; `repair_antennas -jumper_only` inserted none (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
+  - Clock pin slew: ten link_clk pins at up to 166.8 ps at tt (limit 150 ps). The leaf clkbuf_4_1__f_link_clk drives the record FIFO's registers and, 636 um away, the buffer that flow/clock_balance.tcl placed for the far link_clk loads; that buffer needs a branch of its own. The flow's tree scripts have not changed since this cause was found (eco-2), so this miss has not had three attempts.
+  - Clock skew at ss over registers and SRAM pins: 0.580 ns against 0.5 ns (`make clock-report`; eco-2: 0.774 ns).
+- The link_clk port net runs 3,630 um from its pin on the south edge to clkbuf_0_link_clk, 597 um away, in clean-2's base (690.6 fF at ss). That detour makes link_clk's insertion about 2.3 ns longer at ss than a direct route would, and ECO 2's route undid it (below). It was found from ECO 2's hold paths in clean-2; the base's route has not been changed.
+- ECO 1 (clean-2, SIGNOFF FAIL): one met2 spacing marker between ingest/_00763_, which the antenna session freed, and a VPWR via stack fails routing and DRC; the session's route did not move it in its last 15 iterations. Setup at ss is -8.954 ns at the near-wire comparison. Slew and capacitance on the revision's nets (its cells stand up to about 220 um from their registers, because no room is reserved beside them, review R32; 69 base nets that reach new cells far away have no branch buffer within the budget of 17), clock pin slew of 184.7 ps on the leaves that its flops join, and 221 antenna nets stay open.
+- ECO 2 (clean-2, SIGNOFF FAIL): hold in the shift mode (-1.546 ns at ss on four link_clk to clk crossings into synchronizers), because the stage freed the link_clk port net, whose route comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it 3 mm shorter. Setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that is ready 12.3 ns after its launch clock. The chi2_limit flops' enable has 9.06 ns of slew at ss, because the stage's placement estimate does not show it, so the sizing step leaves its driver as it is. ECO 1's marker stays, and 225 nets break the antenna rule, among them the base's gate_test_enable, which ECO 2's routes drew again and the antenna round does not repair.
+- The ECO stage's fixes that these runs call for, none written yet: keep the route of a clock net that the stage frees (or at least its global route); a last step that frees the nets around a marker that the antenna session leaves and routes them again; the antenna round on every net that the router drew again, not only the revision's; and sizing by extracted slew after the route.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
+- flow/pdn_channels.tcl runs at the end of the timing ECO and belongs in the floorplan's grid step; it moves there with the next full build, which rebuilds every stage.
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
-- The later revisions on the base of eco-2:
-  - ECO 1 (eco1-3) misses setup by 11.437 ns at the near-wire comparison.
-  - ECO 1's own nets are over the slew and capacitance limits (the near_var enable has 6.37 ns of slew at ss). Its flops' leaf has 201 ps of clock pin slew, and 13 of its nets break the antenna rule.
-  - The causes: its cells stand up to 222.5 um from their registers, because no room is reserved beside them (review R32); eco1-3's stage sized and buffered none of its nets; and its flops joined the nearest leaf whatever that leaf's load. Sizing and the leaf limit (eco1-4) reduce the misses but do not clear them: a base cell of the E3 radius still drives a far comparator with 5.6 ns of slew.
-  - The record of eco1-2 had read these as the base's misses. That reading was wrong.
-  - ECO 2 (eco2-1) fails hold (-1.076 ns) because its detailed route moved clock wires of the frozen tree, and fails setup at tt (-5.723 ns) on the new flag, whose base driver carries the revision's long branch. With the held routes and branch buffers, trial eco2j on the same start passes setup at tt and misses hold by 3.5 ps at tt on one base path, whose cause was not traced. Its sign-off ran on a copy of the configuration, so trf_eco2's recorded verdict is still eco2-1's until make builds the revision with these scripts.
-  - The held route leaves a few markers that it does not clear beside new cells in crowded places (eco2h, eco2i). The antenna session's route of the freed nets at those markers cleared them in eco2j.
-  - The new flops' enable nets (cfg_chi2_limit in ECO 2, near_var in ECO 1) keep several ns of slew: the stage's placement estimate does not show it, so the sizing step leaves their driver as it is.
-  - The hand-off views of the revision with both ECOs exist only for eco2-1, which fails sign-off. Release 1.0 is open.
-- Every sign-off miss stands in signoff/pending with its figure.
-
+- Every sign-off miss stands in signoff/pending with its figure from clean-2 and its cause.
 ## Size
 
 The specification (section Size) corrects the planned size from the requirements' estimate of about 38,000 cells to 76,000 cells, the figure of the sign-off limits. The estimate did not hold because of the refit engine, whose 21 multipliers and two squarers take their operand widths from the number formats of the specification. The engine alone has 65,610 cells. The synthesized netlist of signoff-1 has 97,187 cells (670,411 um2 with scan flops), 1.28 times the planned size and within sign-off's bar of 1.5 times (114,000 cells). N_CONTEXTS is 11, the smallest count that keeps the workload at 72 cycles per track, and the outline follows from the measured cell area at 44% utilization.
