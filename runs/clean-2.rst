@@ -70,7 +70,7 @@ ECO 2
 ``signoff run signoff/trf_eco2.toml -j 6 --record``: **SIGNOFF FAIL**, 23 passed; failed: routing, drc (ECO 1's marker, ``rule/m2.2`` at 728.52 535.84) and slack; open: antenna, clocks, electrical.
 
 - setup at ss -9.874 ns on the new quality flag, scheduler/queue_head[1] to formatter/record_quality, 345 of 17,606 endpoints, 292.9 ns in all (eco2-1: -21.471 ns). The flag's logic starts from the base's scheduler/_23878_, which reaches its value 12.3 ns after the launch clock reaches the flop, and adds eight new cells (eco_cell_eco2_213, a nor4b_1, takes 1.87 ns; eco_cell_eco2_264, an o311a_1, 1.84 ns into 129 fF). Setup at tt passes, so the pending row for it, written for eco2-1, fails as stale ("nothing fails under the pending row ... remove the row").
-- hold fails in the shift mode: -1.546 ns at ss, -0.903 ns at tt, -0.648 ns at ff, on 4 endpoints: record_fifo/flush_ack and record_fifo/read_gray[2:0] into the first stages of their clk synchronizers. The launch clock, link_clk, reaches record_fifo/flush_ack at 1.75 ns at ss, and clk reaches the synchronizer at 4.70 ns. The link_clk port net, from the pin at x 1,119.7 um on the south edge to clkbuf_0_link_clk at (1,656.5, 59.8) um, has 3,630 um of wire in the base and in ECO 1 (a detour: the two are 597 um apart) and 604 um in ECO 2 (at ss with its load, 152.6 fF in ECO 2 against 692.5 fF in ECO 1 and 690.6 fF in the base; the port's delay to its buffer falls from 2.12 to 0.46 ns). ECO 2's held route left it to the router, because it comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it short: the route session's database (5_5_eco2_routed.odb) already has the 604 um route. Why the router took a new, shorter path for it was not traced. The tree of link_clk then arrives about 2.3 ns earlier, and the shift mode, which drives both clock pins from one waveform, times these link_clk to clk crossings. The functional mode passes hold, and the frozen check passes.
+- hold fails in the shift mode: -1.546 ns at ss, -0.903 ns at tt, -0.648 ns at ff, on 4 endpoints: record_fifo/flush_ack and record_fifo/read_gray[2:0] into the first stages of their clk synchronizers. The launch clock, link_clk, reaches record_fifo/flush_ack at 1.75 ns at ss, and clk reaches the synchronizer at 4.70 ns. The link_clk port net, from the pin at x 1,119.7 um on the south edge to clkbuf_0_link_clk at (1,656.5, 59.8) um, has 3,630 um of wire in the base and in ECO 1 (a detour: the two are 597 um apart) and 604 um in ECO 2 (at ss with its load, 152.6 fF in ECO 2 against 692.5 fF in ECO 1 and 690.6 fF in the base; the port's delay to its buffer falls from 2.12 to 0.46 ns). ECO 2's held route left it to the router, because it comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it short: the route session's database (5_5_eco2_routed.odb) already has the 604 um route. ECO 1's final database keeps the net's global route guides (25 boxes): up met4 from the pin to y 938 um, east on met3 to the die's east edge at x 2,221 um, down met4 to y 103 um and west to the buffer. Why the router took a new, shorter path for it in ECO 2 was not traced. The tree of link_clk then arrives about 2.3 ns earlier, and the shift mode, which drives both clock pins from one waveform, times these link_clk to clk crossings. The functional mode passes hold, and the frozen check passes.
 - slew 1,321 pins over at ss (eco2-1: 1,657), worst config_registers/cfg_chi2_limit[0] DE at 9.059 ns: the enable net of the 12 new flops, as in trial eco2j; capacitance 277 at ss
 - clock pin slew 184.7 ps at tt on ECO 1's leaves, 40 of 8,599 pins over
 - antenna: 225 nets; among them the base's gate_test_enable (ratio 1,187 on met3 at formatter/position_gate's SCE, against 400), which is not in the base's or ECO 1's list, so ECO 2's routes drew it again; the antenna round repairs only the nets that the revision changed
