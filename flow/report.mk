@@ -55,3 +55,22 @@ $(CLOCK_REPORT_TARGETS): clock-report-%:
 	CLOCK_REPORT_DISTANCE_LIMIT=$(CLOCK_REPORT_DISTANCE_LIMIT) \
 	openroad -no_init -threads $(CLOCK_REPORT_THREADS) -log $(CLOCK_REPORT_DIR)/clock_$*.log \
 	    -exit scripts/clock_report.tcl
+
+# Wire length changes between two final layouts, by default the revision
+# CHECK_VARIANT against the layout that its ECO stage started from: nets
+# that the stage's routes drew again, and those that changed most. A
+# report, not a check.
+WIRE_BEFORE_eco1 = base
+WIRE_BEFORE_eco2 = eco1
+WIRE_BEFORE ?= $(WIRE_BEFORE_$(CHECK_VARIANT))
+WIRE_DIR = build/wire_changes
+.PHONY: wire-changes
+wire-changes:
+	@test -n "$(WIRE_BEFORE)" || { echo "wire-changes: no layout to compare $(CHECK_VARIANT) with; set WIRE_BEFORE"; exit 1; }
+	mkdir -p $(WIRE_DIR)
+	for variant in $(WIRE_BEFORE) $(CHECK_VARIANT); do \
+	  TRF_WIRE_ODB=$(FLOW_BUILD)/results/sky130hd/trf/$$variant/6_final.odb TRF_WIRE_OUT=$(WIRE_DIR)/$$variant.tsv \
+	    openroad -no_init -no_splash -threads 1 -log $(WIRE_DIR)/$$variant.log -exit scripts/wire_lengths.tcl > /dev/null \
+	    || { tail -5 $(WIRE_DIR)/$$variant.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/wire_changes.py $(WIRE_DIR)/$(WIRE_BEFORE).tsv $(WIRE_DIR)/$(CHECK_VARIANT).tsv | tee $(WIRE_DIR)/$(WIRE_BEFORE)_$(CHECK_VARIANT).txt
