@@ -92,4 +92,4 @@ Wire changes of the ECO stages
 - ECO 1 against the base: 530 of the base's nets changed length (185 shorter, 345 longer), 405 of them with the same pin count; 87 changed by more than 50 um and 20%. Most of the 87 gained pins: the clock leaves that the new flops joined (clknet_leaf_9_clk_regs from 75.6 to 727.7 um) and the engine nets that now reach new cells (engine/_000018_ from 36.2 to 410.3 um). 14 kept their pin count, the largest net35870 (988.9 to 1,357.1 um) and t0_bank1/net36085 (1,063.1 to 834.7 um).
 - ECO 2 against ECO 1: 695 nets changed length (238 shorter, 457 longer), 631 of them with the same pin count; 20 changed by more than 50 um and 20%. Eight of the 20 kept their pin count, and four of those were drawn far shorter: config_registers/net32944 (3,554.8 to 502.1 um), link_clk (3,630.0 to 604.1 um), config_registers/net32941 (3,478.8 to 487.1 um) and net36080 (2,901.3 to 780.1 um). The base's global route had sent each round a detour of about 3 mm. Clock leaves that the new flops joined grew: clknet_leaf_229_clk_regs from 125.8 to 525.8 um, and the record FIFO's entry clocks by 100 to 265 um.
 
-So the held route keeps most of the base's nets, but every net that the stage frees is drawn again from a new global route. That shortens the base's detours, and it moves clock arrivals where the net is a clock. The reports are build/wire_changes/clean2_eco1/base_eco1.txt and clean2_eco2/eco1_eco2.txt in this checkout's build folder.
+So the held route keeps most of the base's nets, but a net that the stage frees can be drawn again on a new path. That shortened four of the base's detours, and it moves clock arrivals where the net is a clock. The reports are build/wire_changes/clean2_eco1/base_eco1.txt and clean2_eco2/eco1_eco2.txt in this checkout's build folder.

@@ -118,7 +118,7 @@ Open:
 - The link_clk port net runs 3,630 um from its pin on the south edge to clkbuf_0_link_clk, 597 um away, in clean-2's base (690.6 fF at ss). That detour makes link_clk's insertion about 2.3 ns longer at ss than a direct route would, and ECO 2's route undid it (below). Its global route guides, kept in the database, run up met4 from the pin to y 938 um, east on met3 to the die's east edge at x 2,221 um, down met4 to y 103 um and back west to the buffer at x 1,656 um. It was found from ECO 2's hold paths in clean-2, and the base's route has not been changed.
 - ECO 1 (clean-2, SIGNOFF FAIL): one met2 spacing marker between ingest/_00763_, which the antenna session freed, and a VPWR via stack fails routing and DRC; the session's route did not move it in its last 15 iterations. Setup at ss is -8.954 ns at the near-wire comparison. Slew and capacitance on the revision's nets (its cells stand up to about 220 um from their registers, because no room is reserved beside them, review R32; 69 base nets that reach new cells far away have no branch buffer within the budget of 17), clock pin slew of 184.7 ps on the leaves that its flops join, and 221 antenna nets stay open.
 - ECO 2 (clean-2, SIGNOFF FAIL): hold in the shift mode (-1.546 ns at ss on four link_clk to clk crossings into synchronizers), because the stage freed the link_clk port net, whose route comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it 3 mm shorter. Setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that is ready 12.3 ns after its launch clock. The chi2_limit flops' enable has 9.06 ns of slew at ss, because the stage's placement estimate does not show it, so the sizing step leaves its driver as it is. ECO 1's marker stays, and 225 nets break the antenna rule, among them the base's gate_test_enable, which ECO 2's routes drew again and the antenna round does not repair.
-- The ECO stage's fixes that these runs call for, none written yet. `make wire-changes` shows that every net the stage frees is drawn again from a new global route: 631 of ECO 2's changed nets kept their pins, and four base nets lost detours of about 3 mm, link_clk among them. The fixes: keep the route of a clock net that the stage frees (or at least its global route); a last step that frees the nets around a marker that the antenna session leaves and routes them again; the antenna round on every net that the router drew again, not only the revision's; and sizing by extracted slew after the route.
+- The ECO stage's fixes that these runs call for, none written yet. `make wire-changes` shows that nets which the stage frees can be drawn again on a new path: 631 of ECO 2's changed nets kept their pins, and four base nets lost detours of about 3 mm, link_clk among them. The fixes: keep the route of a clock net that the stage frees (or at least its global route); a last step that frees the nets around a marker that the antenna session leaves and routes them again; the antenna round on every net that the router drew again, not only the revision's; and sizing by extracted slew after the route.
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - flow/pdn_channels.tcl runs at the end of the timing ECO and belongs in the floorplan's grid step; it moves there with the next full build, which rebuilds every stage.
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
