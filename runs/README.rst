@@ -406,6 +406,16 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - 1 marker, ECO 1's (sign-off)
      - 839,087 (sign-off)
      - clean-2.rst
+   * - wire-1
+     - 35b6a81 (make wire-changes) on clean-2's layouts
+     - wire length of every net before and after each ECO stage: ECO 1 changed 530 base nets (405 with the same pins, 14 of those by over 50 um and 20%), ECO 2 changed 695 (631 with the same pins, 8 by over 50 um and 20%; four base detours of about 3 mm drawn short, link_clk among them)
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - clean-2.rst
    * - release-1.0
      - 431dc63 (clean clone of clean-2)
      - signoff run --release on clean-2's layouts: trf SIGNOFF FAIL, 25 passed; trf_eco1 SIGNOFF FAIL, 24 passed; trf_eco2 SIGNOFF FAIL, 24 passed
