@@ -456,4 +456,6 @@ The stage now holds every routed net that the revision leaves unchanged as a spe
 
 The router keeps its view of the design between two routes in one session, and a net that is held in one and routed in the next stops it. So the antenna round and the finish run in a second session (flow/eco_antenna.tcl), which holds the nets afresh around the diodes. The stored pin access is dropped before each route, because the router failed to write back what it recomputed around new cells while nets were held. The held route stops after 24 passes (ECO_ROUTE_ITERATIONS), because its last passes grew to minutes each while one marker stayed (trial eco2i, runs/eco2-hold.rst); the antenna session's route repairs what remains. On the flow's gcd example no held net moved and both routes ended at no markers (run wirehold-1). On the chi-square flag at full size (trial eco2j, runs/eco2-hold.rst) the held route took about 2 minutes a pass, against about 6, held 110,562 nets and left 7 markers after 24 passes. The antenna session freed the 247 nets at those markers, and its route ended at no markers in 10 passes. A sign-off of that layout, on a copy of trf_eco2's configuration, passed hold at ss and ff, missed it by 3.5 ps at tt on one base path, and passed setup at tt; clk skew at ss was 0.813 ns, against 1.761 ns in eco2-1.
 
-eco2-1 also missed setup at tt by 5.723 ns, on the new flag's path: the base cell that drives the selected track's chi-square bit now also drives the revision's comparator, up to 512 um away, with 14 ns of slew at ss. The placement estimate saw no slew problem on that branch: the ECO's route made the net 0.700 pF, about seven times its placement estimate. So the stage now puts a buffer beside each base driver whose net reaches a new cell more than 100 um away, in order of distance, and within the cell budget of 150 less the cells so far and 25 for the scan hold cells. The base driver then sees one buffer input. At placement this gives the chi-square flag 28 buffers, 113 cells in all; the near-wire update reaches its budget with 17, and 71 such nets stay without one. This has not yet run to a routed layout. Room beside the changed registers (review R32) is still the larger fix.
+The clean-checkout run clean-2 built both revisions this way from its own base (runs/clean-2.rst). ECO 1's antenna session left one met2 spacing marker, between a net that it had freed and a VPWR via stack, from its 10th iteration to its last; ECO 2 keeps it. ECO 2's routes ended at no markers, but a net that the stage frees is drawn again and can take a new path. The link_clk port net, whose base route runs 3,630 um round the east edge for a 597 um span, came within 0.5 um of a new cell and was drawn in 604 um. link_clk's tree then arrives about 2.3 ns earlier at ss, and four link_clk to clk crossings into synchronizers miss hold in the shift mode by up to 1.546 ns. ``make wire-changes`` counts 631 nets of the same pins that ECO 2 drew to a new length. So the stage must keep the path of a clock net that it frees, as its global route or its wire less the shapes beside the new cell, and must end with a step that frees the nets around a marker that the antenna session leaves. Neither is written yet.
+
+eco2-1 also missed setup at tt by 5.723 ns, on the new flag's path: the base cell that drives the selected track's chi-square bit now also drives the revision's comparator, up to 512 um away, with 14 ns of slew at ss. The placement estimate saw no slew problem on that branch: the ECO's route made the net 0.700 pF, about seven times its placement estimate. So the stage now puts a buffer beside each base driver whose net reaches a new cell more than 100 um away, in order of distance, and within the cell budget of 150 less the cells so far and 25 for the scan hold cells. The base driver then sees one buffer input. At placement this gives the chi-square flag 28 buffers, 113 cells in all; the near-wire update reaches its budget with 17, and 69 to 71 such nets stay without one. The buffers ran to routed layouts in trial eco2j and in clean-2, where setup at tt passes on the flag. Room beside the changed registers (review R32) is still the larger fix.
