@@ -98,7 +98,7 @@ Closed:
 - The timing ECO runs in the route stage, hold in the shift mode on its own constraints first, then the func mode, with the port budgets counted from the mean clock arrival in both (eco-1).
 - The timing ECO on route-14 (eco-2): hold and removal pass in both modes at every corner, the clock leaf buffers that legalization had left 102 to 266 um from their registers stand beside them, and track 6's 864.7 ps of clock slew and the hold misses that it caused are gone.
 - The grid is one piece per net and LVS is clean: the floating strap pieces over the channels are removed (flow/pdn_channels.tcl), and the feed points leave them out (scripts/feed_points.tcl). The static drop is measured: 0.20% on VPWR and 0.27% on VGND, against 3% (eco-2).
-- `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It ran from a clean checkout in clean-2 (commit 431dc63).
+- `make signoff` builds the base and both revisions and runs the sign-off command on trf, trf_eco1 and trf_eco2, then the project's checks on each final layout (CHECK_VARIANT). It ran from a clean checkout in clean-2, which finished at commit 431dc63.
 - `make handoff-base` on the base of eco-2, and then on the base of clean-2: every view written and checked, and the integration notes carry clean-2's pins, clock figures, clock-to-output delays, power and drop.
 - The ECO stages' chain spread is measured against the shortest chain, and their antenna round repairs only the revision's own nets.
 - The ECO stages put a delay cell in front of each stitched scan input with less than 0.25 ns of hold slack by the estimate. With it, ECO 1 passes hold in every mode and corner (eco1-3, commit fd52cf1).
