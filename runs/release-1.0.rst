@@ -1,7 +1,7 @@
 release-1.0: the release runs of commit 431dc63
 ================================================
 
-Release 1.0 is commit 431dc63. Its layouts are those of the clean-checkout run clean-2 (runs/clean-2.rst): ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clone of the repository under the cache folder, which built the base from synthesis and both later revisions from the base's final database. Once each configuration's recorded sign-off had written its figures to runs/signoff.csv, the same clone ran ``signoff run <configuration> --release`` on it, at nice 10, each into a folder of its own (build/signoff/release-<variant>). The release bars let nothing stay open, so every row of signoff/pending fails them. The clone has no lock folder beside it, so the lock check was not applicable there; ``signoff lock`` in the project's checkout at 431dc63's lock files passes (0 of 1 locked files missing or changed).
+Release 1.0 is commit 431dc63. Its layouts are those of the clean-checkout run clean-2 (runs/clean-2.rst): ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record`` in a clone of the repository under the cache folder, which built the base from synthesis and both later revisions from the base's final database. The clone began at 8527af2 and was moved forward while the run went on (runs/clean-2.rst lists each move); the commits between 8527af2 and 431dc63 change no base stage's inputs, and each ECO session ran with the scripts that 431dc63 holds. Once each configuration's recorded sign-off had written its figures to runs/signoff.csv, the same clone ran ``signoff run <configuration> --release`` on it, at nice 10, each into a folder of its own (build/signoff/release-<variant>). The release bars let nothing stay open, so every row of signoff/pending fails them. The clone has no lock folder beside it, so the lock check was not applicable there; ``signoff lock`` in the project's checkout at 431dc63's lock files passes (0 of 1 locked files missing or changed).
 
 .. list-table::
    :header-rows: 1
