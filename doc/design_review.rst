@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed against the requirements before design work. Each finding below gives the failing case, its severity, the fix taken and the test or run that covers it. Bench runs are named by their plusargs (``test=NAME``), model checks by their name in ``model/check_model.py``, and flow runs by their record in ``runs/``. A later review of the plan added R16 to R21. R22 to R35 review the floorplan revision for closure, and the last six of them come from a review of the revised floorplan section of the specification. The run signoff-2 that some rows name is the next full run, which has not been made yet.
+The plan was reviewed against the requirements before design work. Each finding below gives the failing case, its severity, the fix taken and the test or run that covers it. Bench runs are named by the plusarg that selects them (``test=NAME``), with the case and the function of ``tests/gen_cases.py`` that builds it. Model checks are named as in ``model/check_model.py``, and flow runs by their record in ``runs/``. A later review of the plan added R16 to R21. R22 to R35 review the floorplan revision for closure, and the last six of them come from a review of the revised floorplan section of the specification. The run signoff-2 that some rows name is the next full run, which has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -16,7 +16,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - One track alone issues in consecutive cycles, so updates 2 to 8 read the seed state because update 1 is written back late.
      - serious
      - A fixed wheel of ten issue slots. A track issues exactly every 10 cycles and an empty slot issues a bubble.
-     - bench ``test=concurrency`` (1, 2, 3 and 9 tracks) against the model
+     - bench ``test=tracks``, groups of 1, 2, 3 and 9 tracks at each pass count (``tracks`` in ``gen_cases.py``), against the model
    * - R2
      - A candidate whose last hit lacks cand_last swallows the next packet, because event and hit words look alike.
      - serious
@@ -26,7 +26,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - rst_n alone after beat 1 of a record with link_ready low truncates the record or sends garbage.
      - serious
      - The link port holds the whole record and finishes it. The FIFO read pointer clears only at a record boundary, behind the flush handshake.
-     - bench ``test=reset_beats`` (rst_n at each beat and each cycle of a transfer between the clocks)
+     - bench ``test=resets_core``, rst_n alone while link_ready low holds beat 2 after beat 1 was taken, or holds beat 1, and at delays in steps below a clk cycle across the record's crossing to the link (the beat triggers and delay sweep of ``reset_sweep`` in ``gen_cases.py``)
    * - R4
      - The first near-wire rule compared the radius at the start of the time bin, so a hit at 170 um took the near-wire path for a 150 um limit.
      - serious
@@ -41,12 +41,12 @@ The plan was reviewed against the requirements before design work. Each finding 
      - With a 25 mm2 seed, V = (0.15 mm)2 and a coarse reciprocal, C00 and C11 go negative.
      - serious
      - Reciprocal table plus one Newton-Raphson step, C00 and C01 updated as V' K0 and V' K1, a floor with an error bit on C11, stated formats and seed ranges.
-     - model check ``covariance`` over the seed ranges, bench ``test=slopes_seeds`` at the extreme seeds
+     - model check ``covariance`` over the seed ranges, bench ``test=fits``, meas_var, seed_c00 and seed_c11 at both ends of their ranges at one and four passes, and candidates found to hit the C11 floor (``fits`` in ``gen_cases.py``)
    * - R7
      - m = w +/- r with H = [1, 0] biases every hit by 0.236 mm at slope 0.5 and r = 2 mm.
      - serious
      - The measurement is the radius times sqrt(1 + slope^2), and V is scaled by 1 + slope^2.
-     - model check ``bias`` (fails with the secant removed), bench ``test=slopes_seeds``
+     - model check ``bias`` (fails with the secant removed), bench ``test=fits``, slopes of 0.9 to 3.5 in magnitude (``fits`` in ``gen_cases.py``), and every run's tracks at random slopes within +/-0.8 (``Run.track``)
    * - R8
      - Stacks with 60 um channels are 1,369.6 um tall and do not fit the 44% outline at the low end of the cell estimate.
      - serious
@@ -56,7 +56,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - With 100 um strips the center column starts at 54 to 59% utilization.
      - serious
      - 20 um strips, a center column of about 650 um, at most 50% at the start. At the measured cell area the column is 795 um wide and still starts above 50%, which stays open.
-     - center-column utilization from the floorplan check, run place-3 (57.0%, listed in signoff/pending)
+     - center-column utilization from the floorplan check, run place-3 (57.0%), listed in signoff/pending with route-4's 59.1%
    * - R10
      - A 24 by 16 multiply-add needs 9.3 to 11.4 ns at ss, and three misses break the recursion.
      - serious
@@ -76,7 +76,7 @@ The plan was reviewed against the requirements before design work. Each finding 
      - With alternating pass directions the record position differs by 23 mm between two and three passes.
      - minor
      - The record holds the state extrapolated to the reference plane.
-     - model check ``passes``, bench ``test=hits_passes``
+     - model check ``passes``, bench ``test=tracks``, the same candidate at two and three passes (``tracks`` in ``gen_cases.py``)
    * - R14
      - Port-1 pins are not only on the top and right edges, and hit_bank1 in R0 faces away from the engine.
      - minor
@@ -91,22 +91,22 @@ The plan was reviewed against the requirements before design work. Each finding 
      - Pass 1 had no starting position or slope, so a model copying one choice could hide a poor fit.
      - serious
      - x0 is the first kept wire and slope0 the slope through the first and last kept wires, by a serial divider in ingest. The side rule takes the positive side on a tie.
-     - model check ``bias``, bench ``test=hits_passes`` (1 hit, hits in one layer)
+     - model check ``bias``, bench ``test=tracks``, candidates of 1 hit among the groups and equal lengths (``tracks`` in ``gen_cases.py``). No bench run makes a candidate whose kept hits lie in one layer.
    * - R17
      - rst_n alone clears the write pointer asynchronously while the read side still compares, so the link sends an old record again.
      - serious
      - Neither pointer is on the asynchronous reset. The write pointer is cleared only after the read side has acknowledged the flush, and the read side resumes only when the synchronized write pointer reads 0.
-     - bench ``test=reset_core`` and ``test=reset_beats`` (no stale or duplicate record)
+     - bench ``test=resets_core`` (no stale or duplicate record), rst_n alone across the record's crossing to the link, at each beat and in full traffic (``reset_sweep`` in ``gen_cases.py``)
    * - R18
      - Asynchronous reset assertion changes SRAM addresses and selects inside the macro's setup window and can corrupt the tables.
      - serious
      - Both resets are synchronized for assertion too, and the synchronizer's first stage deselects every SRAM one cycle before the flops behind them clear.
-     - bench ``test=reset_core`` (tables intact after reset), static timing of the reset synchronizer paths
+     - bench ``test=resets_core`` (tables intact after reset), rst_n alone in full traffic, with no table written again after power-up (``reset_sweep`` in ``gen_cases.py``), static timing of the reset synchronizer paths
    * - R19
      - Record order was undefined and no field identified the candidate.
      - serious
      - Records leave in completion order and carry a 12-bit sequence number, unique among the 64 or fewer candidates in the block.
-     - bench ``test=concurrency`` (short candidate overtaking a long one), every run matches by sequence number
+     - bench ``test=tracks``, short candidates overtaking long ones among mixed lengths (``tracks`` in ``gen_cases.py``), every run matches by sequence number
    * - R20
      - The near-wire rule compared an offset along x with a configured radius, so at slope 0.75 a 0.45 mm hit missed a 0.50 mm limit.
      - serious

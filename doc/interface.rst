@@ -40,7 +40,7 @@ Type   Packet                 Words
 0x0    track candidate        event word, then 0 to 32 hit words
 0x1    register write         header, then one data word for each register
 0x2    table write            header, then one data word for each table entry
-0x8    hit code               only inside a candidate, never a packet start
+0x8    hit code               a hit word inside a candidate, and as a packet start an unknown packet
 other  unknown                discarded, answered by an error record
 =====  =====================  =====================================================
 
@@ -107,7 +107,7 @@ Bits      Width  Field
 123:112   12     sequence number of the candidate or unknown packet
 111:96    16     event time
 95:90     6      kept hits, 0 to 32
-89:88     2      pass count minus one
+89:88     2      the pass_count register (passes minus one), in every record
 87:80     8      sector id
 79:72     8      error bits (table below)
 71        1      chi-square quality flag in revision trf_eco2, set when the chi-square's integer part is above chi2_limit, 0 in the base and trf_eco1 revisions
@@ -130,7 +130,7 @@ Bit       Name              Set when
 79        reserved, 0
 ========  ================  ====================================================
 
-The sequence number counts candidate and unknown packets from 0 after each core reset and wraps at 4096. Records leave in completion order, which differs from candidate order whenever a shorter candidate overtakes a longer one. The sequence number identifies the candidate, and at most 64 candidates are in the block at once, so it never repeats among records in flight.
+The sequence number counts candidate and unknown packets from 0 after each core reset and wraps at 4096. Records leave in completion order. A later candidate's record can leave before an earlier one's only when the later candidate has no more updates, and candidates with equal updates that take wheel slots within one turn of the wheel leave in either order. The sequence number identifies the candidate, and at most 64 candidates are in the block at once, so it never repeats among records in flight.
 
 Configuration registers
 -----------------------
@@ -180,13 +180,19 @@ rst_n and link_rst_n are asynchronous and active low. Each is synchronized insid
 Event                          Outcome
 =============================  ===================================================================================================
 core reset (rst_n)             cand_ready is low while the core is in reset. Every packet, hit slot, track context and formatter
-                               record of the core domain is discarded, configuration registers return to their reset values, and the
-                               sequence number restarts at 0. The tables keep their content, because every SRAM is deselected one
-                               cycle before the flops that drive it are cleared. Records not yet in the link port are discarded. A
-                               record that the link port holds is sent whole.
-link reset (link_rst_n)        link_valid is low while the link domain is in reset. The record in the link port and every record in
-                               the record FIFO are discarded. The core domain keeps running, and its formatter and engine stall
-                               behind the FIFO until the link domain has left reset and the FIFO is empty again.
+                               record of the core domain is discarded, configuration registers return to their reset values, and
+                               the sequence number restarts at 0. The tables keep their content, because every SRAM is deselected
+                               one cycle before the flops that drive it are cleared. Records not yet in the link port are
+                               discarded, but until the flush request has passed its two-flop synchronizer into link_clk the read
+                               side keeps loading, so the link port can still load a record from the record FIFO at the first or
+                               second link_clk edge after the core reset takes effect. A record that the link port holds is sent
+                               whole.
+link reset (link_rst_n)        link_valid is low while the link domain is in reset. The record in the link port and every record
+                               in the record FIFO are discarded. Until the link reset has passed its two-flop synchronizer into
+                               clk, the write side keeps writing records into the FIFO, and those are discarded with the rest, so
+                               a link reset loses at most the four FIFO records and the one in the link port. The core domain
+                               keeps running, and its formatter and engine stall behind the FIFO until the link domain has left
+                               reset and the FIFO is empty again.
 both                           both outcomes
 =============================  ===================================================================================================
 
@@ -197,4 +203,4 @@ In scan_mode the reset synchronizers are bypassed and the resets follow their pi
 Throughput
 ----------
 
-The refit engine retires one Kalman update per cycle. A candidate with 24 hits refitted over three passes takes 72 updates, so a sustained stream of them gives one record every 72 clk cycles, 1.11 million records per second at 80 MHz, provided that link_ready stays high.
+The refit engine retires one Kalman update per cycle. A candidate with 24 hits refitted over three passes takes 72 updates, so a sustained stream of them gives one record every 72 clk cycles, 1.11 million records per second at 80 MHz, provided that link_ready stays high. A stream of candidates whose starting slope needs a division takes max(updates, 33) clk cycles per candidate, where updates is the kept hits times the passes (specification, section Starting state).

@@ -45,14 +45,14 @@ Pass 1 starts at the first kept hit's wire with the slope of the line through th
 
     x0 = w_first,  z0 = z_first,  slope0 = (w_last - w_first) * 2^11 / (z_last - z_first)
 
-The quotient is truncated toward zero and saturated to the 22-bit slope range. When the two z are equal (a single hit, or all hits in one layer) slope0 is 0. A serial divider in ingest computes slope0 in 24 cycles after the last hit, and the slot becomes visible to the scheduler only then. Ingest goes on taking the next candidate's words during the division, and only that candidate's last word can wait for the division to finish. The first update of pass 1 predicts no distance (dz = 0), so x_p equals the first wire and the side rule takes the positive side. The later hits and passes resolve the sides. On the synthetic detector of the model checks, about 5% of tracks settle on a mirror solution of the first hits, and their chi-square shows it.
+The quotient is truncated toward zero and saturated to the 22-bit slope range. When the two z are equal (a single hit, or all hits in one layer) slope0 is 0. A serial divider in ingest computes slope0 after the last hit, and the slot becomes visible to the scheduler when ingest pushes the candidate's header. The header is pushed 32 cycles after ingest takes the last word when slope0 needs a division: two cycles in the hit pipeline, four to form the first and last wire positions, one for the differences, one to check the divisor, 22 division steps, one to set the sign and one to push. When the two z are equal or the quotient saturates, the division steps are skipped and the header follows the last word by 10 cycles. Ingest goes on taking the next candidate's words meanwhile, but it takes that candidate's last word no sooner than one cycle after the header is pushed. Candidates that need a division therefore pass at most one per 33 cycles, and while a last word waits, the port register and the word queue fill with the words behind it and cand_ready falls. The first update of pass 1 predicts no distance (dz = 0), so x_p equals the first wire and the side rule takes the positive side. The later hits and passes resolve the sides. On the synthetic detector of the model checks, about 5% of tracks settle on a mirror solution of the first hits, and their chi-square shows it.
 
 Refit engine
 ------------
 
 The engine retires one Kalman update per cycle from a fixed wheel of ten issue slots. Slot k issues in the cycles whose number is k modulo 10. A track owns one slot and issues exactly once every 10 cycles, and an empty slot issues a bubble, so a track never meets its own unfinished update, however few tracks are active. A track's state is read at E0. E8 forms the new state and E9 registers it, so the context write lands at the end of E9, in the cycle before the track's next issue reads it. No stage is left spare.
 
-The scheduler holds ``N_CONTEXTS`` track contexts (11). Ten can own a slot at once. With every slot busy, the remaining context is a staging context, holding a loaded track waiting for a slot or a finished track waiting for the formatter. When a track issues its last update, its slot issues the next loaded track at the slot's next turn, so a handover loses no wheel turn. Eleven is the smallest count that does this. With ten, a finished track frees its context only after its write-back at E9, which is later than its slot's next turn, so every handover loses a turn and the workload takes 73 cycles per track instead of 72 (1.096 tracks per us). A context holds x, slope, z, C00, C01, C11, the chi-square, the floor flag, the pass, the hit position and direction, the hit slot and hit count, and the record's sequence number, event time and error bits. Its registers sit behind three clock gates, one each for the state, the control fields and the record fields.
+The scheduler holds ``N_CONTEXTS`` track contexts (11). Ten can own a slot at once. With every slot busy, the remaining context is a staging context, holding a loaded track waiting for a slot or a finished track waiting for the formatter. A loaded track takes the lowest-numbered idle slot and starts at that slot's next turn, up to ten cycles later. When a track issues its last update, its slot issues the next loaded track at the slot's next turn, so a handover loses no wheel turn. Eleven is the smallest count that does this. With ten, a finished track frees its context only after its write-back at E9, which is later than its slot's next turn, so every handover loses a turn and the workload takes 73 cycles per track instead of 72 (1.096 tracks per us). A context holds x, slope, z, C00, C01, C11, the chi-square, the floor flag, the pass, the hit position and direction, the hit slot and hit count, and the record's sequence number, event time and error bits. Its registers sit behind three clock gates, one each for the state, the control fields and the record fields.
 
 Passes alternate in direction. Pass 1 runs forward through the kept hits, pass 2 backward, pass 3 forward and pass 4 backward. Each pass starts from the previous pass's state. Its first update takes the seed covariance (C00 = seed_c00, C01 = 0, C11 = seed_c11) and clears the chi-square. The record holds the chi-square of the last pass and the state extrapolated to the reference plane, so it does not depend on where the last pass ended.
 
