@@ -1,5 +1,5 @@
-clean-1: `make signoff` from a clean checkout (the closure issue's closing run), first attempt
-============================================================================================
+clean-1: `make signoff` from a clean checkout (the closing run of the closure work), first attempt
+==================================================================================================
 
 clean-1 is ``make signoff NUM_CORES=8 SIGNOFF_ARGS=--record``, run in a fresh clone of commit 52e929f with an empty build folder, started at 11:27. Before the build reached the ECO stages, the clone was fast-forwarded to fd52cf1. That commit changes only the ECO scripts, and the ECO stages had not yet started.
 

@@ -32,8 +32,8 @@ gds = "$flow_build/results/sky130hd/trf/eco2/6_final.gds"
 start = "$flow_build/results/sky130hd/trf/$start/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 layers = ["met5", "via4"]
-except = ["config_registers/cfg_chi2_*", "formatter/record_quality*", "record_fifo/*entry_bits*116*", "link_port/link_data*7*_DFFE_PP_"]
-reason = "the chi-square limit, its flag, the formatter's flag register, the record FIFO's new column and the link port's bit 7 of the first beat (a constant flop before) are the ECO's new flops, which join existing clock leaves; met5 and via4 carry only the power grid's straps and their joins to met4; the link_data pattern also covers link_data[17], [27], [37], [47] and [57], because the narrower forms link_data?7?$_DFFE_*, link_data?7??_DFFE_* and link_data??7???_DFFE_PP_ matched no change in --only frozen runs on eco2-1"
+except = ["config_registers/cfg_chi2_*", "formatter/record_quality*", "record_fifo/*entry_bits*116*", "link_port.link_data[7]$_DFFE_PP_"]
+reason = "the chi-square limit, its flag, the formatter's flag register, the record FIFO's new column and the link port's new flop for bit 7 of the first beat (the quality flag's place, which the base holds in a constant flop of another name) are the revision's new flops, which join existing clock leaves; the link port's entry is the one instance as the check prints it, since only * is a wildcard in these names; met5 and via4 carry only the power grid's straps and their joins to met4"
 
 [[goal]]
 figure = "cells_added"

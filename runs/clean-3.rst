@@ -1,0 +1,51 @@
+clean-3: the layouts built again from a clean checkout
+======================================================
+
+The cache folder that held clean-2's build did not come back with this machine, so the ECO 2 layout on which the trf_eco2 sign-off must run again with its narrowed frozen exception no longer exists. clean-3 builds it again: a clone of d7d4b10 under the cache folder, ``make final NUM_CORES=8`` at nice 10 from 18:11, to be followed by ``make eco1 eco2`` and ``make signoff SIGNOFF_ARGS=--record`` at the same thread count. No base stage's scripts have changed since clean-2 built its base (8527af2), and no ECO stage's since 431dc63, whose scripts built clean-2's ECO layouts. If the flow repeats exactly at 8 threads, clean-3's layouts are clean-2's. The route's marker counts, the cell counts and the wire lengths will show whether they are.
+
+Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone.
+
+The frozen exception of trf_eco2
+--------------------------------
+
+In the trf_eco2 configuration, the frozen check's exception for the link port was ``link_port/link_data*7*_DFFE_PP_``. The check takes only ``*`` as a wildcard, reads ``/`` and ``.`` between levels alike, and lets a trailing bus index match. The new entry is ``link_port.link_data[7]$_DFFE_PP_``, the one flop that the revision adds at record bit 71 (the base holds that bit in the constant flop ``link_data[7]$_SDFFE_PP0P_``).
+
+Before the layouts exist, each exception of both revisions was matched by that rule against the instance names of the synthesized netlists of the base, ECO 1 and ECO 2 (``make synth`` and the ECO stages' synthesis in the project checkout, flattened by Yosys; a listing made for this record and not kept). A pattern is safe when every name that it matches in the revision is absent from the revision's start.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Exception
+     - Matches in the start
+     - Matches in the revision
+   * - trf_eco1
+     - ``config_registers/cfg_near_*``
+     - 0
+     - 33, all new (the near-wire registers and their enable)
+   * - trf_eco1
+     - ``engine/e3_near_wire*``
+     - 0
+     - 2, both new (the flag's flop and its keep buffer)
+   * - trf_eco2
+     - ``config_registers/cfg_chi2_*``
+     - 0
+     - 13, all new (chi2_limit and its enable)
+   * - trf_eco2
+     - ``formatter/record_quality*``
+     - 0
+     - 1, new
+   * - trf_eco2
+     - ``record_fifo/*entry_bits*116*``
+     - 0
+     - 4, new (the FIFO's new column)
+   * - trf_eco2
+     - ``link_port.link_data[7]$_DFFE_PP_`` (now)
+     - 0
+     - 1, new
+   * - trf_eco2
+     - ``link_port/link_data*7*_DFFE_PP_`` (before)
+     - 5 (link_data[17], [27], [37], [47], [57])
+     - 6, of which 1 new
+
+A synthesized netlist is not the final layout: the flow can remove constant flops and the ECO stage adds its own cells, so this listing does not replace the check. The trf_eco2 sign-off with the new entry has not run yet, because the layouts are not built yet.

@@ -8,7 +8,7 @@ The picture is the base revision's final layout of release 1.0 (run clean-2, not
 
 ## Status
 
-Nothing is signed off. This README's figures come from the runs that each line names; the text was written in the commits that record release 1.0, the first after 431dc63.
+Nothing is signed off. This README's figures come from the runs that each line names, clean-2's from its layouts at commit 431dc63.
 
 **Release 1.0 is commit 431dc63**, built from a clean checkout by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run clean-2, runs/clean-2.rst), then checked by `signoff run <configuration> --release` for trf, trf_eco1 and trf_eco2 (runs/release-1.0.rst). It goes out with its misses listed:
 
@@ -22,7 +22,7 @@ The release bars let nothing stay open, so every pending row fails them. Every m
 
 - **Base.** Setup at ss misses by 2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. Slew and capacitance limits are broken on 859 and 252 pins at ss, mostly long nets into and out of the SRAMs. Ten link_clk pins have 166.8 ps of clock slew at tt (limit 150 ps), and 215 nets break the antenna rule. Hold (+0.052 ns worst), routing, DRC, LVS, the grid and the static drop (0.274% on VGND, 0.197% on VPWR) pass. The project's own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.580 ns at ss against 0.5 ns) and link_clk pin slew (0.174 ns).
 - **ECO 1.** `make eco1` added 143 cells (108 of the changed logic with 34 flops, 17 branch buffers, 18 scan hold delay cells) and moved none; the chains end within 1.97% of the shortest. Hold passes (+0.049 ns). Setup at ss is -8.954 ns at the near-wire comparison, the specification's known miss (eco1-3: -11.437 ns). The ECO's antenna session left one met2 spacing marker between a net that it had freed and a VPWR via stack, which fails routing and DRC. Slew, capacitance, clock pin slew (184.7 ps on the revision's leaves) and 221 antenna nets are open. `make clock-report` fails on clk skew (0.557 ns) and pin slew.
-- **ECO 2.** `make eco2` on ECO 1's layout added 113 cells (69 of the changed logic with 19 flops, 28 branch buffers, 16 scan hold delay cells) and moved none; the chains end within 1.96% of the shortest. Its two routes ended at 0 markers, but ECO 1's marker stays. Setup at tt passes; setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that arrives late in the cycle. Hold fails in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers: the stage's route left the link_clk port net to the router, which drew it in 604 um where the base has a 3,630 um detour, so link_clk's tree arrives about 2.3 ns earlier. The functional mode passes hold, and frozen, LVS and the grid pass. Slew (worst the enable of the new chi2_limit flops, 9.06 ns), capacitance, clock pin slew and 225 antenna nets are open. Own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.579 ns) and pin slew (clk 0.186 ns, link_clk 0.180 ns), and gives link_clk a mean insertion of 1.906 ns at ss against the base's 4.108 ns.
+- **ECO 2.** `make eco2` on ECO 1's layout added 113 cells (69 of the changed logic with 19 flops, 28 branch buffers, 16 scan hold delay cells) and moved none; the chains end within 1.96% of the shortest. Its two routes ended at 0 markers, but ECO 1's marker stays. Setup at tt passes; setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that arrives late in the cycle. Hold fails in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers: the stage's route left the link_clk port net to the router, which drew it in 604 um where the base has a 3,630 um detour, so link_clk's tree arrives about 2.3 ns earlier. The functional mode passes hold, and LVS and the grid pass. Slew (worst the enable of the new chi2_limit flops, 9.06 ns), capacitance, clock pin slew and 225 antenna nets are open. Own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.579 ns) and pin slew (clk 0.186 ns, link_clk 0.180 ns), and gives link_clk a mean insertion of 1.906 ns at ss against the base's 4.108 ns.
 - **Earlier runs.** The base of eco-2 (route-14 with the timing ECO, runs/eco-2.rst), ECO 1's eco1-3 and ECO 2's eco2-1 were the recorded verdicts before clean-2; the ECO stages' held routes were developed on trials eco2g to eco2j (runs/eco2-hold.rst) and tests/eco_wire_hold.sh (run wirehold-1). runs/README.rst lists every run.
 
 Figures below come from clean-2's sign-off runs and own checks at commit 431dc63 unless the source names another run.
@@ -105,11 +105,11 @@ Closed:
 - The route stage's hook runs the diode repair at the global level. The first clean-checkout make had stopped there (clean-1, commit 8527af2).
 - The ECO stages size the revision's own cells to the drive their nets need and keep each clock leaf within the tree's largest sink count (commit e07efc3, trial eco1-4). They put a buffer beside each base driver whose net reaches new cells more than 100 um away (commit edeaea8), and hold every unchanged net as a special net through their detailed routes, with the antenna round in a session of its own (commits 740019f to fb0b1c9; tests/eco_wire_hold.sh passes on the flow's gcd example and fails on its control, run wirehold-1).
 - ECO 2's stage ran to its final layout and was signed off (eco2-1, SIGNOFF FAIL, every miss listed), with its own checks and `make handoff-eco2`.
-- The closure issue's closing run, clean-2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout built the base from synthesis and both revisions from it, and recorded the three verdicts in runs/signoff.csv (runs/clean-2.rst). The base is SIGNOFF OPEN with its misses listed; the run does not close the closure issue (see Open).
+- The closing run, clean-2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout built the base from synthesis and both revisions from it, and recorded the three verdicts in runs/signoff.csv (runs/clean-2.rst). The base is SIGNOFF OPEN with its misses listed; the run does not meet the closure goal (see Open).
 - Release 1.0, commit 431dc63: the release runs of all three configurations (runs/release-1.0.rst), and `make handoff-base` and `make handoff-eco2` on clean-2's layouts, every hand-off check passing. The release goes out with its misses listed.
 
 Open:
-- The closure issue's goal, SIGNOFF PASS at level trf with the project's own checks passing, is not met. clean-2's base is SIGNOFF OPEN, and `make clock-report` fails. Its misses, each in signoff/pending:
+- The closure goal, SIGNOFF PASS at level trf with the project's own checks passing, is not met. clean-2's base is SIGNOFF OPEN, and `make clock-report` fails. Its misses, each in signoff/pending:
   - Setup at ss: -2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. No build met the bar for detailed routing (setup with global-route parasitics within about 0.1 ns; four attempts, best -2.177 ns in route-9), because every multiply-add stage of the engine is deeper than the period allows with routed wires (route-9, syn-1, wirecap-1).
   - Slew and capacitance: 859 and 252 pins over at ss, mostly long nets into and out of the SRAMs and across the column. The repair at global route left overflow every time (route-6, route-7, route-10, route-11), and the timing ECO's repair of slew, capacitance and setup changed 2,710 cells and did not converge in detailed routing (eco-1), so the ECO repairs hold only. Their repair belongs before detailed routing in a form that the global route can absorb.
   - Antennas: 215 nets, among them SRAM inputs on channel routes with ratios up to 40,131 (route-14), which need the wire broken by a layer change near the pin; `repair_antennas -jumper_only` inserted none (route-13). The SRAM input gate area (0.06 um2 in the flow's copy of the macro LEF, where the kit gives none) is this project's assumption and sets those ratios.
@@ -124,6 +124,7 @@ Open:
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
 - Every sign-off miss stands in signoff/pending with its figure from clean-2 and its cause.
+- ECO 2's frozen check: its exception for the link port now names only the revision's new flop (link_port.link_data[7]$_DFFE_PP_), where it also matched five base flops of the link bus, and the check has not been run with it. clean-2's layouts did not survive on this machine, and run clean-3 is building them again from a clean checkout (runs/clean-3.rst).
 ## Size
 
 The specification (section Size) corrects the planned size from the requirements' estimate of about 38,000 cells to 76,000 cells, the figure of the sign-off limits. The estimate did not hold because of the refit engine, whose 21 multipliers and two squarers take their operand widths from the number formats of the specification. The engine alone has 65,610 cells. The synthesized netlist of signoff-1 has 97,187 cells (670,411 um2 with scan flops), 1.28 times the planned size and within sign-off's bar of 1.5 times (114,000 cells). N_CONTEXTS is 11, the smallest count that keeps the workload at 72 cycles per track, and the outline follows from the measured cell area at 44% utilization.
