@@ -104,7 +104,7 @@ E1, prediction products:
 - x_p = wrap(x + (slope * dz >> 11), 22)
 - C01' = wrap(C01 + (dz * C11 >> 12), 24), and dz * C01 is kept
 - slope2 = slope * slope >> 22
-- s = min(|slope|, 2^20 - 1), secant index i = s >> 14, secant fraction f_s = s & 16383
+- s = min(abs(slope), 2^20 - 1), secant index i = s >> 14, secant fraction f_s = s & 16383
 - the r(t) data arrive after the falling edge and are captured at the end of E1
 
 E2, covariance and radius in time:
@@ -141,7 +141,7 @@ E6, gains:
 - K0 = min(p0 * h >> 16, 65535)
 - p1 = P1 >> (25 - n)
 - y1 = y0 * h >> 16
-- q = min(|res|, 65535)^2
+- q = min(abs(res), 65535)^2
 
 E7, state and chi-square terms:
 

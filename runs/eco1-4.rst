@@ -1,5 +1,5 @@
 eco1-4: trial of the ECO stage with the revision's cells sized and the leaf choice limited
-=========================================================================================
+==========================================================================================
 
 eco1-4 is a trial of the near-wire update's stage on the base of eco-2, with the scripts of commit e07efc3. It ran under a flow variant of its own (``eco1n``), because ``make eco1``'s result eco1-3 is ECO 2's start in this build folder. It was started by hand with ORFS's ``run`` target at 4 threads, with the same settings as the make rule (TRF_ECO_ROUTE_ITERATIONS 64, TRF_ECO_ANTENNA_ROUNDS 1), and then ``do-finish`` and ``do-gds``. It took 2 h 14 min for the stage (17:35 to 19:49), beside two other runs.
 

@@ -1,5 +1,5 @@
 eco2-1: the chi-square flag's physical stage on ECO 1's layout of eco1-3
-=======================================================================
+========================================================================
 
 eco2-1 is ``make eco2 NUM_CORES=6`` in this checkout's build folder. Its start is ECO 1's final layout of run eco1-3. The stage scripts are those of commit fd52cf1 (scripts/eco_edit.tcl, flow/eco_stage.tcl), with the route hook of 8527af2. They have no sizing step and no limit on a leaf's sinks; those came later, in e07efc3. A first try of this stage was ended at the close of the previous session, in detailed routing. This run started again from the stage's edit file and took 2 h 25 min (17:08 to 19:33).
 

@@ -1,5 +1,5 @@
 eco2g, eco2h, eco2i, eco2j: the chi-square stage with its routes held, on eco1-3's layout
-=======================================================================================
+=========================================================================================
 
 Four trials of ECO 2's stage (flow/eco2.tcl) on ECO 1's layout of run eco1-3, as flow variants that are not make targets (scripts in the cache folder, the same arguments as the make rule; logs in the cache folder, not in the repository). Each added the same 113 cells: 69 of the revision's edit (19 flops), 28 branch buffers (commit edeaea8), 16 delay cells on scan inputs; 3 new cells were resized, none moved, and 193 nets were routed again. The chains end at 1,425 to 1,453 flops.
 
@@ -14,7 +14,7 @@ eco2g: clock wires FIXED (scripts of edeaea8, 6 threads)
 - The FIXED hold is gone from the scripts since commit 740019f.
 
 eco2h: every unchanged net held as a special net (commit 740019f, 4 threads)
---------------------------------------------------------------------------
+----------------------------------------------------------------------------
 
 ::
 
@@ -27,7 +27,7 @@ eco2h: every unchanged net held as a special net (commit 740019f, 4 threads)
 - Cause assumed: a new cell whose pins the held nets close in. Commit 6978560 therefore hands a signal net to the router also when its met2 shapes come within 1.5 um of a new cell. Clock nets keep the narrower rule (li1 or met1 within 0.5 um), since the hold exists for them.
 
 eco2i: the wider release for signal nets (commit 6978560, 6 threads)
--------------------------------------------------------------------
+--------------------------------------------------------------------
 
 ::
 
@@ -38,7 +38,7 @@ eco2i: the wider release for signal nets (commit 6978560, 6 threads)
 - Commit 5c29912 made both routes write their marker reports every 8 passes. Commit fb0b1c9 caps the held route at 24 passes (ECO_ROUTE_ITERATIONS) and lets the antenna session leave to the router every net that a marker of the first route names, and every net with a shape within 5 um of such a marker.
 
 eco2j: the capped held route and the freed nets at its markers (commits fb0b1c9 to 5e3aaef, 6 threads)
------------------------------------------------------------------------------------------------------
+------------------------------------------------------------------------------------------------------
 
 The route session ran with the scripts of fb0b1c9; the antenna session with those of 860ac23 (the same logic, with the session's opening moved into flow/eco_open.tcl)::
 

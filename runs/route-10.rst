@@ -24,16 +24,16 @@ The engine's stages miss by the same amounts as in route-9 (e3_c00_pred -2.186, 
 
 make stage-area on this build gives each stage's standard-cell area (um2). signoff-1 had 760,818 um2 after placement and about 865,000 um2 in its final layout with diodes.
 
-============  ======  =======  ======  ==========  ======  ======
-Stage         Cells   Area     Added   Clock tree  Hold    Repair
-============  ======  =======  ======  ==========  ======  ======
-1_synth       97,191  616,541  -       0           0       0
-2_floorplan   97,181  670,108  53,566  0           0       0
-3_3_place_gp  106,545 745,095  74,987  0           0       20,948
-3_5_place_dp  107,575 755,865  10,770  0           0       24,863
-3_place       107,777 765,015  9,150   0           0       25,482
-4_cts         112,233 831,670  66,655  38,407      23,177  26,288
-============  ======  =======  ======  ==========  ======  ======
+============  =======  =======  ======  ==========  ======  ======
+Stage         Cells    Area     Added   Clock tree  Hold    Repair
+============  =======  =======  ======  ==========  ======  ======
+1_synth       97,191   616,541  -       0           0       0
+2_floorplan   97,181   670,108  53,566  0           0       0
+3_3_place_gp  106,545  745,095  74,987  0           0       20,948
+3_5_place_dp  107,575  755,865  10,770  0           0       24,863
+3_place       107,777  765,015  9,150   0           0       25,482
+4_cts         112,233  831,670  66,655  38,407      23,177  26,288
+============  =======  =======  ======  ==========  ======  ======
 
 The floorplan's growth is the scan flops swapped in, and global placement's is its kept timing-driven repair (place-6). The tree adds 38,407 um2 of clock cells, delay cells included, and 23,177 um2 of hold buffers. The stage area was read before any global-route repair, because that stage stopped (below).
 

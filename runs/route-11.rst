@@ -1,5 +1,5 @@
 route-11: the tree of route-10 taken towards detailed routing, stopped in the antenna repair
-==========================================================================================
+============================================================================================
 
 The bar for detailed routing (setup at ss with global-route parasitics within about 0.1 ns of zero) has been missed by every attempt since the floorplan revision, each from a different side: placement and tree repair against a wire figure fitted to the global-route estimate (wirecap-1), setup repair at global route (route-5, route-6), synthesis settings for the engine (syn-1), and the router's timing options with split tie cells on a new placement (route-9, route-10). The best figure is -2.177 ns (route-9), and the cause is the depth of the engine's multiply-add stages against the period with the estimator's pin wires (wirecap-1, route-9). The requirements let a target that three well-founded attempts have missed stand listed with its best figure and cause, after which the ECOs, the hand-off and the release go on from the best routed database. route-11 therefore took route-10's tree database (commit 00b4ecd up to the tree, this commit's route hook) towards detailed routing, in two runs side by side.
 

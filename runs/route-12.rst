@@ -1,5 +1,5 @@
 route-12: detailed routing of route-10's tree, and the diodes that broke it
-==========================================================================
+===========================================================================
 
 route-12 took the tree database of route-10 through the route stage of commit c6f56c1, with no repair and no antenna round at global route (TRF_ROUTE_REPAIR 0, TRF_ROUTE_ANTENNA_ROUNDS 0), at 12 threads. Global routing matched route-10 and route-11 exactly, with no overflow::
 

@@ -44,23 +44,23 @@ The antenna check found the same 766 nets as the router, worst on clk at clkbuf_
 Figures
 -------
 
-====================================  ==============  ==============
-Figure                                signoff-1       route-13
-====================================  ==============  ==============
-detailed routing iterations           29 (90 min)     16 (89 min)
-setup WNS at ss (ns), sign-off        -9.032          -1.431
-setup endpoints missing, sign-off     188             290
-hold WNS (ns), func, ss / ff          -1.734 / -0.651 -0.202 / -0.156
-hold WNS (ns), shift, ss              -1.734          -1.739
-slew pins over at ss                  688             845
-capacitance pins over at ss           12              271
-clock pins over 150 ps at tt          41              12
-antenna nets                          6               766
-supply pins cut off                   18              359 (VGND)
-cell area, sign-off (um2)             865,454         831,670
-power (mW)                            146.2           136.7
-DRC                                   fill missing    clean
-====================================  ==============  ==============
+====================================  ===============  ===============
+Figure                                signoff-1        route-13
+====================================  ===============  ===============
+detailed routing iterations           29 (90 min)      16 (89 min)
+setup WNS at ss (ns), sign-off        -9.032           -1.431
+setup endpoints missing, sign-off     188              290
+hold WNS (ns), func, ss / ff          -1.734 / -0.651  -0.202 / -0.156
+hold WNS (ns), shift, ss              -1.734           -1.739
+slew pins over at ss                  688              845
+capacitance pins over at ss           12               271
+clock pins over 150 ps at tt          41               12
+antenna nets                          6                766
+supply pins cut off                   18               359 (VGND)
+cell area, sign-off (um2)             865,454          831,670
+power (mW)                            146.2            136.7
+DRC                                   fill missing     clean
+====================================  ===============  ===============
 
 Verdict
 -------

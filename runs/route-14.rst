@@ -40,19 +40,19 @@ Setup is 0.57 ns worse than route-13's on a different path (the engine's chi-squ
 
 The timing ECO then ran on this layout in the base folder: its shift pass found 36 endpoints (worst -0.732 ns) and put in 9 hold buffers (+0.080 ns after, new nets unextracted), and its func pass found no hold miss. The func pass's first try stopped at its placement check on five tie cells with a diode beside them, and its second at its first antenna diode, whose name the route stage's round had taken; both are fixed (commits 0bc79ac and f422403). Its third try, and the sign-off run of the base after it, had not ended at this record.
 
-==========================================  ==============  ==============
-Figure                                      route-13        route-14 (r14)
-==========================================  ==============  ==============
-setup WNS at ss (ns), sign-off              -1.431          -2.002
-setup endpoints missing                     290             313
-hold WNS (ns), func at ss / shift at ss     -0.202 / -1.739 -0.243 / -0.365
-removal WNS (ns), shift at ss               -0.464          -0.695
-slew / capacitance pins over at ss          845 / 271       864 / 251
-clock pins over 150 ps at tt                12 (629.4 ps)   15 (864.7 ps)
-antenna nets                                766             220
-VGND pins and shapes cut off                359             26
-LVS                                         VGND 27 pieces  VGND 27 pieces
-DRC                                         clean           clean
-cell area, sign-off (um2)                   831,670         834,560
-power (mW)                                  136.7           136.5
-==========================================  ==============  ==============
+==========================================  ===============  ===============
+Figure                                      route-13         route-14 (r14)
+==========================================  ===============  ===============
+setup WNS at ss (ns), sign-off              -1.431           -2.002
+setup endpoints missing                     290              313
+hold WNS (ns), func at ss / shift at ss     -0.202 / -1.739  -0.243 / -0.365
+removal WNS (ns), shift at ss               -0.464           -0.695
+slew / capacitance pins over at ss          845 / 271        864 / 251
+clock pins over 150 ps at tt                12 (629.4 ps)    15 (864.7 ps)
+antenna nets                                766              220
+VGND pins and shapes cut off                359              26
+LVS                                         VGND 27 pieces   VGND 27 pieces
+DRC                                         clean            clean
+cell area, sign-off (um2)                   831,670          834,560
+power (mW)                                  136.7            136.5
+==========================================  ===============  ===============

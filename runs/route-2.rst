@@ -21,18 +21,18 @@ Cause. Half of the overflow at iteration 20 lay in the south strip, which the wi
 
 Fix. The channels go back to 45.76 um with no rows in them (commit 7085a7f, flow/tapcell.tcl). Without rails and via stacks a 45.76 um channel offers about 134 tracks at the reserves for its 122 routes, and the south strip gets its 13.8 um back. The overflow in the center column is the column's own, and the next run shows how much of it remains with the reserves restored.
 
-=================================  ==========  ===========
-Figure                             signoff-1   route-2
-=================================  ==========  ===========
-cell area after synthesis (um2)    616,526     616,541
-cell area after scan (um2)         670,093     670,108
-after global placement (um2)       748,256     751,936
-after placement repair (um2)       760,818     771,716
-after the tree and hold (um2)      823,542     832,610
-WNS at ss after placement (ns)     -0.18       -0.221
-WNS at ss after the tree (ns)      -0.57       -0.586
-reserves met1 / met2               0.35 / 0.30 0.45 / 0.35
-global route                       converged   stopped at iteration 43
-=================================  ==========  ===========
+=================================  ===========  =======================
+Figure                             signoff-1    route-2
+=================================  ===========  =======================
+cell area after synthesis (um2)    616,526      616,541
+cell area after scan (um2)         670,093      670,108
+after global placement (um2)       748,256      751,936
+after placement repair (um2)       760,818      771,716
+after the tree and hold (um2)      823,542      832,610
+WNS at ss after placement (ns)     -0.18        -0.221
+WNS at ss after the tree (ns)      -0.57        -0.586
+reserves met1 / met2               0.35 / 0.30  0.45 / 0.35
+global route                       converged    stopped at iteration 43
+=================================  ===========  =======================
 
 The figures for signoff-1 after placement and the tree come from place-5 B and cts-1. The tree was built with the SRAM clock pins as sinks and two buffers beside the hit banks' clk0 pins, and with the placement estimate its register arrivals at ss spread from 3.65 to 4.90 ns (1.25 ns), against 3.50 to 5.73 ns in signoff-1's final database. The gated branches of the configuration registers are the latest (4.78 to 4.90 ns) and the ungated register tree alone spreads by 0.65 ns.

@@ -1,5 +1,5 @@
 route-3: channels without rows, two reserves side by side (stopped)
-==================================================================
+===================================================================
 
 Commit 7085a7f (45.76 um channels with no rows in them, see route-2) was built in a clean checkout through the tree by ``make cts NUM_CORES=8``. Global routing then ran twice from the same tree database, at 6 threads each: with the reserves restored (met1 0.45, met2 0.35) and, in a copy of the checkout whose only change was TRF_ROUTE_RESERVE, with the reserves of route-1 (met1 0.35, met2 0.30). Both were stopped at iteration 44 and 46, because their overflow grew::
 

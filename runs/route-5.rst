@@ -1,5 +1,5 @@
 route-5: the repair at global route in the hook, and the gap between placement and global-route parasitics
-=========================================================================================================
+==========================================================================================================
 
 Commit d09859a was built again from synthesis on a new machine (``make cts NUM_CORES=8``), and gave route-4's placement and tree exactly: 963 hold buffers, setup -0.478 ns (TNS -17.0 ns) and hold +0.146 ns after the tree, and clk arrivals at ss from 3.660 to 5.315 ns. Global routing then ran with the hook of this session (flow/post_route.tcl, SKIP_INCREMENTAL_REPAIR = 1), which repairs with global-route parasitics and routes the whole design again, in place of the flow's incremental route that had not ended in route-4.
 

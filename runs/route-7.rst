@@ -1,5 +1,5 @@
 route-7: global route without the setup repair, overflowed by the slew and capacitance repair
-===========================================================================================
+=============================================================================================
 
 The tree of cts-4 (link_clk buffers, commit 8e2242b) went through global routing with the hook of d36bfad, which repairs slew, capacitance and hold with global-route parasitics but not setup, at 8 threads. The first global route converged with no overflow in 335 s after 583 s of pin access (met1 57.47%, met2 54.05%, met3 39.38%, met4 31.20%, 5,065,152 um)::
 

@@ -13,12 +13,12 @@ The first global route, after 676 s of pin access, did not converge::
     [INFO GRT-0018] Total wirelength: 5117626 um
     [ERROR GRT-0116] Global routing finished with congestion.
 
-===============================  =======================  =======================
+===============================  ========================  =======================
 Congested gcells, first route    route-7 (no tree repair)  route-8 (tree repair)
-===============================  =======================  =======================
+===============================  ========================  =======================
 iteration 20                     26                        70
 iteration 40                     5                         13
 end                              0 after 47                90 tracks after 100
-===============================  =======================  =======================
+===============================  ========================  =======================
 
 About 500 more buffers in the column were enough to stop the first route from converging, as 800 buffers at global route stopped the reroute in route-7. The center column, at 59.1% after placement repair against the plan's 50%, has no room for repair cells at either stage, so the change was reverted (commit 73eeab8). The run saved no global-route database.

@@ -1,5 +1,5 @@
 route-9: global route of the balanced tree with the path analysis, and the router's timing options
-==============================================================================================
+==================================================================================================
 
 The tree stage was run again at commit 5237ca9 (8 threads, 641 s) and reproduced cts-4 exactly: 1,713 hold buffers, 96 delay buffers and 5 SRAM clock buffers in the clk tree, the same database as route-7's start. Three global routes were then run from it at 6 threads, each in a session of its own with the stage's reserves (met1 0.35, met2 0.30, met3 and met4 0.10) and without the repair of the route hook. After each route every failing clk endpoint's worst path was traced stage by stage, with the route length of each net taken from its guides as in make route-detours.
 

@@ -1,5 +1,5 @@
 syn-1: synthesis settings against the engine's logic depth, none adopted
-======================================================================
+========================================================================
 
 The worst paths at global route (route-9) run through 45 to 50 stages of size-1 gates in E3 and E8. The RTL is frozen, but the netlist is not, so five synthesis settings were tried at commit 5237ca9, each in a work folder of its own. Every netlist was judged the same way in OpenROAD before placement, since no placement can mend a stage count: ss library and the flow's SDC, repair_design, 4 fF of wire on every net, then repair_timing -setup (four passes), with the worst slack of a few register groups taken afterwards.
 

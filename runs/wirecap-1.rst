@@ -1,5 +1,5 @@
 wirecap-1: a placement wire figure fitted to the global-route estimate, rejected
-===============================================================================
+================================================================================
 
 The global-route estimate of route-5's tree database was compared with the placement estimate net by net, for all 109,601 signal nets at ss. A least-squares fit of each net's global-route wire capacitance gives 0.553 fF per pin plus 0.170 fF per um of route, and the engine's nets give 0.558 and 0.167. The per-um term is the layer mix of the routes (met1 45%, met2 37% in the engine), and the routes are only 3% longer than the placement estimate. The per-pin term is the estimator's wire from each pin to the center of its 6.9 um gcell, 3.45 um on average, which a detailed route does not have. On nets under 5 um the global-route figure is 3.5 times the placement estimate (1.82 against 0.52 fF), and on the worst path the median excess is 2.1 fF a stage.
 

@@ -1,5 +1,5 @@
 wirehold-1: the ECO stages' held wires on a small routed design
-==============================================================
+===============================================================
 
 wirehold-1 tries the procedures of commit 740019f (eco_hold_wires, eco_clear_pin_access and eco_release_wires in scripts/eco_edit.tcl) with tests/eco_wire_hold.sh, which runs tests/eco_wire_hold.tcl in the two sessions of the ECO stage (flow/eco_stage.tcl, then flow/eco_antenna.tcl). The design is the flow's own example (gcd in $FLOW_HOME/designs/sky130hd), routed earlier by the flow's stock recipe at 4 threads, as in clockhold-1: 504 routed nets, 6 of them clock nets.
 
