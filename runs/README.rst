@@ -426,6 +426,16 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - as clean-2
      - as clean-2
      - release-1.0.rst
+   * - clean-3
+     - d7d4b10 (clean clone), fast-forwarded to 1ca4fc8 (documents and signoff/trf_eco2.toml only) while the base built
+     - make final from a clean checkout at 8 threads, then make signoff with --record (ECO 1 in its held route at landing); the base repeats clean-2's: 65,089 markers to 0 in 17 iterations (3,179 s), the timing ECO's 138 diodes and 33 passes, link_clk 3,629.98 um; base sign-off without --record SIGNOFF OPEN, 25 passed (antenna, slack, clocks, electrical open)
+     - -2.069 (sign-off, extracted)
+     - -186.4 (sign-off)
+     - +0.052 (sign-off)
+     - 0 (as route-14)
+     - clean (sign-off)
+     - 835,030 (sign-off)
+     - clean-3.rst
    * - clockhold-1
      - 2509c1c (tests/eco_clock_hold.tcl)
      - the ECO stages' clock wire hold on the flow's gcd example: 14 buffers beside clock sinks, detailed route to 0 markers; 0 of 6 clock nets moved with the hold, 2 without (the control)

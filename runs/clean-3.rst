@@ -3,7 +3,16 @@ clean-3: the layouts built again from a clean checkout
 
 The cache folder that held clean-2's build did not come back with this machine, so the ECO 2 layout on which the trf_eco2 sign-off must run again with its narrowed frozen exception no longer exists. clean-3 builds it again: a clone of d7d4b10 under the cache folder, ``make final NUM_CORES=8`` at nice 10 from 18:11, to be followed by ``make eco1 eco2`` and ``make signoff SIGNOFF_ARGS=--record`` at the same thread count. No base stage's scripts have changed since clean-2 built its base (8527af2), and no ECO stage's since 431dc63, whose scripts built clean-2's ECO layouts. If the flow repeats exactly at 8 threads, clean-3's layouts are clean-2's. The route's marker counts, the cell counts and the wire lengths will show whether they are.
 
-Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone.
+The base repeats clean-2's exactly wherever the two can be compared:
+
+- Detailed routing: 65,089 markers after the first iteration and 0 after the 17th, as in clean-2 (3,179 s here, about 7,000 s there on a busier machine). The route hook's diode repair and reroute then took 4,283 s.
+- The timing ECO's func pass routed its 16 nets to 0 markers in 4 passes (280, 30, 24, 0). Its antenna round found 261 pins on 247 nets and put 138 diodes on 65 pins of 51 nets, and detailed routing went from 3,569 markers at the first pass, with 125 from the 12th to the 16th. These are clean-2's counts.
+- ``make final`` ended at 21:39. The link_clk port net has 3,629.98 um of wire, clean-2's 3,630 um detour (scripts/wire_lengths.tcl on 6_final.odb).
+- ``signoff run signoff/trf.toml -j 6`` on this base, without ``--record``, to compare: **SIGNOFF OPEN**, 25 passed; open: antenna, slack, clocks, electrical. Setup at ss -2.0692 ns, hold +0.052 ns, 215 antenna nets, 859 slew and 252 capacitance pins over at ss, 835,030 um2 of cells, 3,541,100 um of wire and 136.57 mW, the figures of clean-2's base. The one more passed item is ``record``, which a run without ``--record`` does not skip.
+
+ECO 1's stage began at 21:41 with ECO 1's and ECO 2's synthesis and netlist steps already made (run beside ``make final`` at the same thread count), and was in its held route at landing. ECO 2's stage and the recorded sign-off runs follow in the same ``make signoff``. The session's end stops the run. If the cache folder comes back, make resumes from the last finished stage, and a stage stopped part way through starts again.
+
+Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone, and the rest in ../make_signoff.log.
 
 The frozen exception of trf_eco2
 --------------------------------
