@@ -1,7 +1,7 @@
 clean-3: the layouts built again from a clean checkout
 ======================================================
 
-The cache folder that held clean-2's build did not come back with this machine, so the ECO 2 layout on which the trf_eco2 sign-off must run again with its narrowed frozen exception no longer exists. clean-3 builds it again: a clone of d7d4b10 under the cache folder, ``make final NUM_CORES=8`` at nice 10 from 18:11, to be followed by ``make eco1 eco2`` and ``make signoff SIGNOFF_ARGS=--record`` at the same thread count. No base stage's scripts have changed since clean-2 built its base (8527af2), and no ECO stage's since 431dc63, whose scripts built clean-2's ECO layouts. If the flow repeats exactly at 8 threads, clean-3's layouts are clean-2's. The route's marker counts, the cell counts and the wire lengths will show whether they are.
+The cache folder that held clean-2's build did not come back with this machine, so the ECO 2 layout on which the trf_eco2 sign-off must run again with its narrowed frozen exception no longer exists. clean-3 builds it again: a clone of d7d4b10 under the cache folder, ``make final NUM_CORES=8`` at nice 10 from 18:11, to be followed by ``make eco1 eco2`` and ``make signoff SIGNOFF_ARGS=--record`` at the same thread count. No base stage's scripts have changed since clean-2 built its base (8527af2), and no ECO stage's since 431dc63, whose scripts built clean-2's ECO layouts. The base repeats clean-2's at 8 threads; the ECO stages do not (below).
 
 The base repeats clean-2's exactly wherever the two can be compared:
 
@@ -10,7 +10,38 @@ The base repeats clean-2's exactly wherever the two can be compared:
 - ``make final`` ended at 21:39. The link_clk port net has 3,629.98 um of wire, clean-2's 3,630 um detour (scripts/wire_lengths.tcl on 6_final.odb).
 - ``signoff run signoff/trf.toml -j 6`` on this base, without ``--record``, to compare: **SIGNOFF OPEN**, 25 passed; open: antenna, slack, clocks, electrical. Setup at ss -2.0692 ns, hold +0.052 ns, 215 antenna nets, 859 slew and 252 capacitance pins over at ss, 835,030 um2 of cells, 3,541,100 um of wire and 136.57 mW, the figures of clean-2's base. The one more passed item is ``record``, which a run without ``--record`` does not skip.
 
-ECO 1's stage began at 21:41 with ECO 1's and ECO 2's synthesis and netlist steps already made (run beside ``make final`` at the same thread count), and was in its held route at landing. ECO 2's stage and the recorded sign-off runs follow in the same ``make signoff``. The session's end stops the run. If the cache folder comes back, make resumes from the last finished stage, and a stage stopped part way through starts again.
+ECO 1's stage began at 21:41, with ECO 1's and ECO 2's synthesis and netlist steps already made (run beside ``make final`` at the same thread count), and did not repeat clean-2's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ECO 1
+     - clean-2
+     - clean-3
+   * - cells of the changed logic, flops
+     - 108, 34
+     - 108, 34
+   * - chains after the stitch
+     - 1,424 to 1,452
+     - 1,424 to 1,452
+   * - markers after the held route (24 passes)
+     - 15
+     - 174
+   * - markers after the antenna session
+     - 1
+     - 16
+   * - cells added (logic, branch buffers, scan hold delay cells)
+     - 143 (108, 17, 18)
+     - 142 (108, 17, 17)
+   * - base nets left without a branch buffer
+     - 69
+     - 71
+
+The cause is the edit script. ``scripts/eco_patch.py`` writes the same edits in an order that depends on Python's string hash seed, which changes from one process to the next: run twice on clean-3's base and ECO 1 netlists with PYTHONHASHSEED 1 and 2, it wrote two different edit files of 637 lines, and neither equals the stage's own. The order sets the new cells' names and the order in which they are placed and routed, so the route differs. clean-2's ECO layouts therefore cannot be built again exactly, and ``make`` does not rebuild an ECO layout exactly from the committed files. Running the script with a fixed seed, or ordering its sets, is the fix. It is not in this run, which keeps the committed flow.
+
+``signoff run signoff/trf_eco1.toml --only frozen -v`` on clean-3's ECO 1 layout (build/signoff/eco1_frozen in the clone): frozen passed, 9 of 9 items, with 34 clock-tree changes allowed by the two exceptions (the 33 near-wire registers and e3_near_wire) and no exception without a change; 142 cells added, 0 removed, resized or moved, 805 nets rerouted.
+
+ECO 2's stage began at 22:48 on clean-3's ECO 1: 69 cells of the changed logic with 19 flops, chains 1,425 to 1,453, and it was in its held route at landing (349 markers at the 9th pass). The trf_eco2 sign-off with the narrowed exception runs on that layout when it is done. The recorded sign-off runs follow in the same ``make signoff``. The session's end stops the run. If the cache folder comes back, make resumes from the last finished stage, and a stage stopped part way through starts again.
 
 Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone, and the rest in ../make_signoff.log.
 

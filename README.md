@@ -124,7 +124,8 @@ Open:
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
 - Every sign-off miss stands in signoff/pending with its figure from clean-2 and its cause.
-- ECO 2's frozen check: its exception for the link port now names only the revision's new flop (link_port.link_data[7]$_DFFE_PP_), where it also matched five base flops of the link bus, and the check has not been run with it. clean-2's layouts did not survive on this machine, and run clean-3 is building them again from a clean checkout (runs/clean-3.rst).
+- ECO 2's frozen check: its exception for the link port now names only the revision's new flop (link_port.link_data[7]$_DFFE_PP_), where it also matched five base flops of the link bus, and the check has not been run with it. clean-2's layouts did not survive on this machine. Run clean-3 has built the base again, equal to clean-2's, and a new ECO 1, whose frozen check passes (runs/clean-3.rst), and was building ECO 2 when this line was written.
+- The ECO stages do not rebuild exactly. scripts/eco_patch.py writes its edits in an order that depends on Python's string hash seed, so each run names and places the new cells differently, and the routes differ: clean-3's ECO 1 ended its held route at 174 markers and its antenna session at 16, where clean-2's ended at 15 and 1. A fixed seed or ordered sets in that script would fix it.
 ## Size
 
 The specification (section Size) corrects the planned size from the requirements' estimate of about 38,000 cells to 76,000 cells, the figure of the sign-off limits. The estimate did not hold because of the refit engine, whose 21 multipliers and two squarers take their operand widths from the number formats of the specification. The engine alone has 65,610 cells. The synthesized netlist of signoff-1 has 97,187 cells (670,411 um2 with scan flops), 1.28 times the planned size and within sign-off's bar of 1.5 times (114,000 cells). N_CONTEXTS is 11, the smallest count that keeps the workload at 72 cycles per track, and the outline follows from the measured cell area at 44% utilization.
