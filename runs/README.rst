@@ -428,7 +428,7 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - release-1.0.rst
    * - clean-3
      - d7d4b10 (clean clone), fast-forwarded to 1ca4fc8 (documents and signoff/trf_eco2.toml only) while the base built
-     - make final from a clean checkout at 8 threads, then make signoff with --record (ECO 1 built, with 16 markers left where clean-2's had 1, because the ECO edits depend on Python's hash seed; its frozen check passes; ECO 2 in its held route at landing); the base repeats clean-2's: 65,089 markers to 0 in 17 iterations (3,179 s), the timing ECO's 138 diodes and 33 passes, link_clk 3,629.98 um; base sign-off without --record SIGNOFF OPEN, 25 passed (antenna, slack, clocks, electrical open)
+     - make final from a clean checkout at 8 threads, then make signoff with --record (ECO 1 built, with 16 markers left where clean-2's had 1, because the ECO edits depend on Python's hash seed; its frozen check passes; ECO 2 built, its frozen check with the narrowed exception passes, 19 changes allowed; its whole sign-off unfinished at landing, routing failed on ECO 1's 16 markers); the base repeats clean-2's: 65,089 markers to 0 in 17 iterations (3,179 s), the timing ECO's 138 diodes and 33 passes, link_clk 3,629.98 um; base sign-off without --record SIGNOFF OPEN, 25 passed (antenna, slack, clocks, electrical open)
      - -2.069 (sign-off, extracted)
      - -186.4 (sign-off)
      - +0.052 (sign-off)

@@ -41,7 +41,26 @@ The cause is the edit script. ``scripts/eco_patch.py`` writes the same edits in 
 
 ``signoff run signoff/trf_eco1.toml --only frozen -v`` on clean-3's ECO 1 layout (build/signoff/eco1_frozen in the clone): frozen passed, 9 of 9 items, with 34 clock-tree changes allowed by the two exceptions (the 33 near-wire registers and e3_near_wire) and no exception without a change; 142 cells added, 0 removed, resized or moved, 805 nets rerouted.
 
-ECO 2's stage began at 22:48 on clean-3's ECO 1: 69 cells of the changed logic with 19 flops, chains 1,425 to 1,453, and it was in its held route at landing (349 markers at the 9th pass). The trf_eco2 sign-off with the narrowed exception runs on that layout when it is done. The recorded sign-off runs follow in the same ``make signoff``. The session's end stops the run. If the cache folder comes back, make resumes from the last finished stage, and a stage stopped part way through starts again.
+ECO 2's stage began at 22:48 on clean-3's ECO 1: 69 cells of the changed logic with 19 flops, chains 1,425 to 1,453. Its held route ended at 8 markers after 24 passes, and its antenna session's route at 0. The final database was written at 23:21.
+
+``signoff run signoff/trf_eco2.toml --only frozen -v`` on that layout, with the narrowed exception (build/signoff/eco2_frozen in the clone)::
+
+    PASS  frozen       9 of 9 items passed, 117 s
+            pass clock_tree: 0 changes
+            pass placement: 0 changes
+            pass listed: 0 frozen.except names that match no change
+            note: clock_tree: frozen.except allows 19 changes
+    figures: cells_added=113 cells_removed=0 cells_resized=0 cells_moved=0 nets_rerouted=730
+
+The 19 allowed changes are the revision's 19 new flops: 13 of chi2_limit and its enable, the formatter's flag, the FIFO's four new column flops and link_port.link_data[7]$_DFFE_PP_, whose entry matched, since no entry is left without a change. None of link_data[17], [27], [37], [47] and [57] changed, so the five base flops of the link bus that the old entry hid pass the check. This layout is clean-3's ECO 2, not clean-2's, which cannot be rebuilt (above).
+
+The whole ``signoff run signoff/trf_eco2.toml -j 6`` on the same layout, without ``--record`` (build/signoff/eco2_clean3 in the clone), had not ended at landing. Of its checks, 20 had passed (frozen among them), antenna, electrical and clocks were open, and two had failed:
+
+- routing: 16 markers (2 met1 spacing, 6 met1 shorts, 8 met2 shorts, 10 shorts in all) in the ingest unit near x 715 to 741 um, y 523 to 543 um, where clean-2's ECO 1 left its one marker. They are clean-3's ECO 1 markers, which ECO 2 carries.
+- slack: setup at ss -10.37 ns on the quality flag (scheduler/queue_head[1] to formatter/record_quality), 345 of 17,606 endpoints. Hold in the shift mode passes, so the pending row for it failed as unused: this ECO 2 did not shorten the link_clk port net.
+
+DRC, LVS, rtl, goals and record had not reported. The pending file still carries clean-2's figures; the recorded runs of ``make signoff`` renew them.
+
 
 Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone, and the rest in ../make_signoff.log.
 

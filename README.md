@@ -124,7 +124,7 @@ Open:
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
 - Every sign-off miss stands in signoff/pending with its figure from clean-2 and its cause.
-- ECO 2's frozen check: its exception for the link port now names only the revision's new flop (link_port.link_data[7]$_DFFE_PP_), where it also matched five base flops of the link bus, and the check has not been run with it. clean-2's layouts did not survive on this machine. Run clean-3 has built the base again, equal to clean-2's, and a new ECO 1, whose frozen check passes (runs/clean-3.rst), and was building ECO 2 when this line was written.
+- ECO 2's frozen check names only the revision's new link port flop (link_port.link_data[7]$_DFFE_PP_) among its exceptions and passes with it on clean-3's ECO 2 layout, 19 clock-tree changes allowed, all the revision's new flops. It has not run on clean-2's ECO 2 layout, which did not survive on this machine and cannot be built again exactly (below). clean-3's ECO 2 fails routing on 16 markers that its ECO 1 left (runs/clean-3.rst); its recorded sign-off has not run.
 - The ECO stages do not rebuild exactly. scripts/eco_patch.py writes its edits in an order that depends on Python's string hash seed, so each run names and places the new cells differently, and the routes differ: clean-3's ECO 1 ended its held route at 174 markers and its antenna session at 16, where clean-2's ended at 15 and 1. A fixed seed or ordered sets in that script would fix it.
 ## Size
 
