@@ -54,12 +54,14 @@ ECO 2's stage began at 22:48 on clean-3's ECO 1: 69 cells of the changed logic w
 
 The 19 allowed changes are the revision's 19 new flops: 13 of chi2_limit and its enable, the formatter's flag, the FIFO's four new column flops and link_port.link_data[7]$_DFFE_PP_, whose entry matched, since no entry is left without a change. None of link_data[17], [27], [37], [47] and [57] changed, so the five base flops of the link bus that the old entry hid pass the check. This layout is clean-3's ECO 2, not clean-2's, which cannot be rebuilt (above).
 
-The whole ``signoff run signoff/trf_eco2.toml -j 6`` on the same layout, without ``--record`` (build/signoff/eco2_clean3 in the clone), had not ended at landing. Of its checks, 20 had passed (frozen among them), antenna, electrical and clocks were open, and two had failed:
+The whole ``signoff run signoff/trf_eco2.toml -j 6`` on the same layout, without ``--record`` (build/signoff/eco2_clean3 in the clone), had not ended at landing. Of its checks, 20 had passed (frozen among them), antenna, electrical and clocks were open, and three had failed:
 
 - routing: 16 markers (2 met1 spacing, 6 met1 shorts, 8 met2 shorts, 10 shorts in all) in the ingest unit near x 715 to 741 um, y 523 to 543 um, where clean-2's ECO 1 left its one marker. They are clean-3's ECO 1 markers, which ECO 2 carries.
 - slack: setup at ss -10.37 ns on the quality flag (scheduler/queue_head[1] to formatter/record_quality), 345 of 17,606 endpoints. Hold in the shift mode passes, so the pending row for it failed as unused: this ECO 2 did not shorten the link_clk port net.
 
-DRC, LVS, rtl, goals and record had not reported. The pending file still carries clean-2's figures; the recorded runs of ``make signoff`` renew them.
+- lvs: 6 shorts, the routing shorts of the same area (for example t0_rdata0[4] with net36086 near 723, 526 um).
+
+DRC, rtl, goals and record had not reported. The pending file still carries clean-2's figures; the recorded runs of ``make signoff`` renew them.
 
 
 Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone, and the rest in ../make_signoff.log.
