@@ -1,4 +1,4 @@
-# The functional ECO's antenna round and finish, on the stage's routed
+# The functional ECO's antenna round and filler, on the stage's routed
 # database (flow/eco_stage.tcl writes 5_5_<eco>_routed.odb), in a session
 # of its own. flow/eco1.tcl and flow/eco2.tcl source it with
 # TRF_ECO_STEP=antenna.
@@ -52,6 +52,10 @@ if {[llength $diode_nets] || [llength $markers]} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_${eco}_antenna_drc.rpt -drc_report_iter_step 8 \
       -droute_end_iter $::env(TRF_ECO_ROUTE_ITERATIONS) -verbose 1
   eco_release_wires $held_wires
+} else {
+  # no route in this session: the first route's report, without a marker,
+  # stands for it, and the cleanup passes read it
+  file copy -force $::env(REPORTS_DIR)/5_5_${eco}_drc.rpt $::env(REPORTS_DIR)/5_5_${eco}_antenna_drc.rpt
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_5_${eco}_antennas.log
 
@@ -68,5 +72,7 @@ check_placement -verbose
 
 estimate_parasitics -placement
 eco_slack $report "$label, placement parasitics"
-write_db $::env(RESULTS_DIR)/5_route.odb
+# the cleanup passes (flow/eco_cleanup.tcl) start from this database and
+# write 5_route.odb
+write_db $::env(RESULTS_DIR)/5_5_${eco}_antenna.odb
 file copy -force $::env(RESULTS_DIR)/$::env(TRF_ECO_SDC) $::env(RESULTS_DIR)/5_route.sdc

@@ -24,6 +24,14 @@ import re
 import sys
 from collections import ChainMap, defaultdict
 
+# The edits follow the order in which sets of net names are walked, and that
+# order follows Python's string hash seed, which is drawn afresh in each run
+# unless PYTHONHASHSEED is set: the script runs itself again with a fixed
+# seed, so that the same netlists give the same edit file in every run.
+if os.environ.get("PYTHONHASHSEED") != "0":
+    os.environ["PYTHONHASHSEED"] = "0"
+    os.execv(sys.executable, [sys.executable] + sys.argv)
+
 PATTERNS = 8192
 MASK = (1 << PATTERNS) - 1
 # a net that is 1 (or 0) in fewer patterns than this is matched by name only
