@@ -29,7 +29,10 @@ foreach marker $markers {
   lassign $box x0 y0 x1 y1
   lappend free_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
 }
-set free_nets [lsort -unique $free_nets]
+# nets with a pin that an earlier attempt found without an access point
+source scripts/eco_refused.tcl
+set refused [eco_refused_nets]
+set free_nets [lsort -unique [concat $free_nets $refused]]
 utl::info FLW 1006 "the first route left [llength $markers] markers on [llength $free_nets] nets"
 eco_snapshot
 set diode_nets {}
@@ -48,6 +51,7 @@ if {$::env(TRF_ECO_ANTENNA_ROUNDS) > 0} {
 if {[llength $diode_nets] || [llength $markers]} {
   # held as in the stage's first route; the diodes are the new cells
   set held_wires [eco_hold_wires all $free_nets $free_boxes]
+  eco_destroy_refused $refused
   eco_clear_pin_access
   detailed_route -output_drc $::env(REPORTS_DIR)/5_5_${eco}_antenna_drc.rpt -drc_report_iter_step 8 \
       -droute_end_iter $::env(TRF_ECO_ROUTE_ITERATIONS) -verbose 1

@@ -56,18 +56,19 @@ $(ECO_RESULTS)/$1/5_5_$1_routed.odb: $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl
 	    TRF_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	test -s $$@
 
-$(ECO_RESULTS)/$1/5_5_$1_antenna.odb: $(ECO_RESULTS)/$1/5_5_$1_routed.odb $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl flow/eco_open.tcl flow/eco_antenna.tcl scripts/eco_edit.tcl flow/antenna_diodes.tcl flow/place_refresh.tcl constraints/func.sdc
-	rm -f $$@
-	$(FLOW_ORFS) FLOW_VARIANT=$1 run RUN_SCRIPT=flow/$1.tcl RUN_LOG_NAME_STEM=5_5_$1_antenna TRF_ECO_STEP=antenna \
+$(ECO_RESULTS)/$1/5_5_$1_antenna.odb: $(ECO_RESULTS)/$1/5_5_$1_routed.odb $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl flow/eco_open.tcl flow/eco_antenna.tcl scripts/eco_edit.tcl scripts/eco_refused.tcl scripts/eco_session.sh flow/antenna_diodes.tcl flow/place_refresh.tcl constraints/func.sdc
+	rm -f $$@ $(ECO_REPORTS)/$1/5_5_$1_antenna_refused.txt
+	scripts/eco_session.sh $(FLOW_BUILD)/logs/sky130hd/trf/$1/5_5_$1_antenna.log $(ECO_REPORTS)/$1/5_5_$1_antenna_refused.txt \
+	  $(FLOW_ORFS) FLOW_VARIANT=$1 run RUN_SCRIPT=flow/$1.tcl RUN_LOG_NAME_STEM=5_5_$1_antenna TRF_ECO_STEP=antenna \
 	    TRF_ECO_ODB=../$2/6_final.odb TRF_ECO_SDC=../$2/6_final.sdc TRF_ECO_CONSTRAINTS=constraints/func.sdc \
 	    TRF_ECO_EDITS=$$(abspath $(ECO_RESULTS)/$1/5_5_edits.tcl) TRF_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) \
-	    TRF_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
+	    TRF_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS) TRF_ECO_REFUSED=$(ECO_REPORTS)/$1/5_5_$1_antenna_refused.txt
 	test -s $$@
 
 # Cleanup passes (flow/eco_cleanup.tcl), each in a session of its own, while
 # the last route's report holds markers, up to ECO_CLEANUP_PASSES; the last
 # database is 5_route.odb. A missing report stops the stage.
-$(ECO_RESULTS)/$1/5_route.odb: $(ECO_RESULTS)/$1/5_5_$1_antenna.odb flow/$1.tcl flow/eco_open.tcl flow/eco_cleanup.tcl scripts/eco_edit.tcl constraints/func.sdc
+$(ECO_RESULTS)/$1/5_route.odb: $(ECO_RESULTS)/$1/5_5_$1_antenna.odb flow/$1.tcl flow/eco_open.tcl flow/eco_cleanup.tcl scripts/eco_edit.tcl scripts/eco_refused.tcl scripts/eco_session.sh constraints/func.sdc
 	rm -f $$@ $(ECO_RESULTS)/$1/5_5_$1_cleanup*.odb $(ECO_REPORTS)/$1/5_5_$1_cleanup*
 	database=5_5_$1_antenna.odb; report=$(ECO_REPORTS)/$1/5_5_$1_antenna_drc.rpt; \
 	for pass in $$$$(seq 1 $(ECO_CLEANUP_PASSES)); do \
@@ -75,10 +76,11 @@ $(ECO_RESULTS)/$1/5_route.odb: $(ECO_RESULTS)/$1/5_5_$1_antenna.odb flow/$1.tcl 
 	  markers=$$$$(grep -c '^violation type:' $$$$report || true); \
 	  echo "$1 cleanup: $$$$markers markers in $$$$report"; \
 	  test "$$$$markers" -gt 0 || break; \
-	  $(FLOW_ORFS) FLOW_VARIANT=$1 run RUN_SCRIPT=flow/$1.tcl RUN_LOG_NAME_STEM=5_5_$1_cleanup$$$$pass TRF_ECO_STEP=cleanup \
+	  scripts/eco_session.sh $(FLOW_BUILD)/logs/sky130hd/trf/$1/5_5_$1_cleanup$$$$pass.log $(ECO_REPORTS)/$1/5_5_$1_cleanup$$$${pass}_refused.txt \
+	    $(FLOW_ORFS) FLOW_VARIANT=$1 run RUN_SCRIPT=flow/$1.tcl RUN_LOG_NAME_STEM=5_5_$1_cleanup$$$$pass TRF_ECO_STEP=cleanup \
 	      TRF_ECO_ODB=../$2/6_final.odb TRF_ECO_SDC=../$2/6_final.sdc TRF_ECO_CONSTRAINTS=constraints/func.sdc \
 	      TRF_ECO_CLEAN_IN=$$$$database TRF_ECO_CLEAN_MARKERS=$$$$report TRF_ECO_CLEAN_PASS=$$$$pass \
-	      TRF_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) || exit 1; \
+	      TRF_ECO_ROUTE_ITERATIONS=$(ECO_ROUTE_ITERATIONS) TRF_ECO_REFUSED=$(ECO_REPORTS)/$1/5_5_$1_cleanup$$$${pass}_refused.txt || exit 1; \
 	  database=5_5_$1_cleanup$$$$pass.odb; report=$(ECO_REPORTS)/$1/5_5_$1_cleanup$$$${pass}_drc.rpt; \
 	  test -s $(ECO_RESULTS)/$1/$$$$database || exit 1; \
 	done; \
