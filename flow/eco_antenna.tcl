@@ -20,19 +20,10 @@ if {$::env(TRF_ECO_ANTENNA_ROUNDS) > 1} {
 # to 11 minutes), so this session's route leaves to the router every net
 # that a marker names and every net with a shape within 5 um of a marker.
 set markers [eco_read_markers $::env(REPORTS_DIR)/5_5_${eco}_drc.rpt]
-set free_nets {}
-set free_boxes {}
-set margin [expr {5 * [$block getDbUnitsPerMicron]}]
-foreach marker $markers {
-  lassign $marker nets box
-  lappend free_nets {*}$nets
-  lassign $box x0 y0 x1 y1
-  lappend free_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-# nets with a pin that an earlier attempt found without an access point
-source scripts/eco_refused.tcl
-set refused [eco_refused_nets]
-set free_nets [lsort -unique [concat $free_nets $refused]]
+# With them go the nets of pins that an earlier attempt of this session
+# found without an access point (scripts/eco_reroute.tcl).
+source scripts/eco_reroute.tcl
+lassign [eco_free_at_markers $markers 5] free_nets free_boxes refused
 utl::info FLW 1006 "the first route left [llength $markers] markers on [llength $free_nets] nets"
 eco_snapshot
 set diode_nets {}

@@ -16,19 +16,10 @@ set markers [eco_read_markers $::env(TRF_ECO_CLEAN_MARKERS)]
 if {![llength $markers]} {
   utl::error FLW 1011 "cleanup pass $pass: $::env(TRF_ECO_CLEAN_MARKERS) holds no marker, so there is nothing to route again"
 }
-set free_nets {}
-set free_boxes {}
-set margin [expr {5 * $pass * [$block getDbUnitsPerMicron]}]
-foreach marker $markers {
-  lassign $marker nets box
-  lappend free_nets {*}$nets
-  lassign $box x0 y0 x1 y1
-  lappend free_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
-}
-# nets with a pin that an earlier attempt found without an access point
-source scripts/eco_refused.tcl
-set refused [eco_refused_nets]
-set free_nets [lsort -unique [concat $free_nets $refused]]
+# with them the nets of pins that an earlier attempt of this pass found
+# without an access point (scripts/eco_reroute.tcl)
+source scripts/eco_reroute.tcl
+lassign [eco_free_at_markers $markers [expr {5 * $pass}]] free_nets free_boxes refused
 utl::info FLW 1012 "cleanup pass $pass: [llength $markers] markers on [llength $free_nets] nets, [expr {5 * $pass}] um around each"
 # no cell is new in this session, so only the nets at the markers are freed
 eco_snapshot

@@ -56,7 +56,7 @@ $(ECO_RESULTS)/$1/5_5_$1_routed.odb: $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl
 	    TRF_ECO_ANTENNA_ROUNDS=$(ECO_ANTENNA_ROUNDS)
 	test -s $$@
 
-$(ECO_RESULTS)/$1/5_5_$1_antenna.odb: $(ECO_RESULTS)/$1/5_5_$1_routed.odb $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl flow/eco_open.tcl flow/eco_antenna.tcl scripts/eco_edit.tcl scripts/eco_refused.tcl scripts/eco_session.sh flow/antenna_diodes.tcl flow/place_refresh.tcl constraints/func.sdc
+$(ECO_RESULTS)/$1/5_5_$1_antenna.odb: $(ECO_RESULTS)/$1/5_5_$1_routed.odb $(ECO_RESULTS)/$1/5_5_edits.tcl flow/$1.tcl flow/eco_open.tcl flow/eco_antenna.tcl scripts/eco_edit.tcl scripts/eco_reroute.tcl scripts/eco_session.sh flow/antenna_diodes.tcl flow/place_refresh.tcl constraints/func.sdc
 	rm -f $$@ $(ECO_REPORTS)/$1/5_5_$1_antenna_refused.txt
 	scripts/eco_session.sh $(FLOW_BUILD)/logs/sky130hd/trf/$1/5_5_$1_antenna.log $(ECO_REPORTS)/$1/5_5_$1_antenna_refused.txt \
 	  $(FLOW_ORFS) FLOW_VARIANT=$1 run RUN_SCRIPT=flow/$1.tcl RUN_LOG_NAME_STEM=5_5_$1_antenna TRF_ECO_STEP=antenna \
@@ -68,7 +68,7 @@ $(ECO_RESULTS)/$1/5_5_$1_antenna.odb: $(ECO_RESULTS)/$1/5_5_$1_routed.odb $(ECO_
 # Cleanup passes (flow/eco_cleanup.tcl), each in a session of its own, while
 # the last route's report holds markers, up to ECO_CLEANUP_PASSES; the last
 # database is 5_route.odb. A missing report stops the stage.
-$(ECO_RESULTS)/$1/5_route.odb: $(ECO_RESULTS)/$1/5_5_$1_antenna.odb flow/$1.tcl flow/eco_open.tcl flow/eco_cleanup.tcl scripts/eco_edit.tcl scripts/eco_refused.tcl scripts/eco_session.sh constraints/func.sdc
+$(ECO_RESULTS)/$1/5_route.odb: $(ECO_RESULTS)/$1/5_5_$1_antenna.odb flow/$1.tcl flow/eco_open.tcl flow/eco_cleanup.tcl scripts/eco_edit.tcl scripts/eco_reroute.tcl scripts/eco_session.sh constraints/func.sdc
 	rm -f $$@ $(ECO_RESULTS)/$1/5_5_$1_cleanup*.odb $(ECO_REPORTS)/$1/5_5_$1_cleanup*
 	database=5_5_$1_antenna.odb; report=$(ECO_REPORTS)/$1/5_5_$1_antenna_drc.rpt; \
 	for pass in $$$$(seq 1 $(ECO_CLEANUP_PASSES)); do \

@@ -1,11 +1,32 @@
+# Procedures of the ECO sessions that route again around the markers that an
+# earlier route left: the antenna session (flow/eco_antenna.tcl) and the
+# cleanup passes (flow/eco_cleanup.tcl), which source this file.
+
+# The nets that the markers name and the boxes of margin_um around each
+# marker, where every net with a shape goes to the router too, and the nets
+# of refused pins (below). Returns free nets, free boxes and refused nets.
+proc eco_free_at_markers {markers margin_um} {
+  set margin [expr {round($margin_um * [$::eco_block getDbUnitsPerMicron])}]
+  set free_nets {}
+  set free_boxes {}
+  foreach marker $markers {
+    lassign $marker nets box
+    lappend free_nets {*}$nets
+    lassign $box x0 y0 x1 y1
+    lappend free_boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+  }
+  set refused [eco_refused_nets]
+  return [list [lsort -unique [concat $free_nets $refused]] $free_boxes $refused]
+}
+
 # Pins that the router found without an access point in an earlier attempt
-# of an ECO session (DRT-1231, which stops detailed_route;
+# of the session (DRT-1231, which stops detailed_route;
 # scripts/eco_session.sh reads them from the session's log), one
 # "instance/pin" a line in the file TRF_ECO_REFUSED. In trial clean-4 such a
 # pin belonged to an unchanged net that the antenna session had freed
 # because it ran beside a new antenna diode. Its net goes to the router with
 # its wire destroyed (eco_destroy_refused), so that it is routed afresh from
-# its guides. flow/eco_antenna.tcl and flow/eco_cleanup.tcl source this file.
+# its guides.
 proc eco_refused_nets {} {
   if {![info exists ::env(TRF_ECO_REFUSED)] || ![file exists $::env(TRF_ECO_REFUSED)]} {
     return {}
