@@ -428,13 +428,33 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - release-1.0.rst
    * - clean-3
      - d7d4b10 (clean clone), fast-forwarded to 1ca4fc8 (documents and signoff/trf_eco2.toml only) while the base built
-     - make final from a clean checkout at 8 threads, then make signoff with --record (ECO 1 built, with 16 markers left where clean-2's had 1, because the ECO edits depend on Python's hash seed; its frozen check passes; ECO 2 built, its frozen check with the narrowed exception passes, 19 changes allowed; its whole sign-off unfinished at landing, routing failed on ECO 1's 16 markers); the base repeats clean-2's: 65,089 markers to 0 in 17 iterations (3,179 s), the timing ECO's 138 diodes and 33 passes, link_clk 3,629.98 um; base sign-off without --record SIGNOFF OPEN, 25 passed (antenna, slack, clocks, electrical open)
+     - make final from a clean checkout at 8 threads, then make signoff with --record; the base repeats clean-2's: 65,089 markers to 0 in 17 iterations (3,179 s), the timing ECO's 138 diodes and 33 passes, link_clk 3,629.98 um; base sign-off SIGNOFF OPEN, 25 passed (antenna, slack, clocks, electrical open), recorded with clean-2's figures
      - -2.069 (sign-off, extracted)
      - -186.4 (sign-off)
      - +0.052 (sign-off)
      - 0 (as route-14)
      - clean (sign-off)
      - 835,030 (sign-off)
+     - clean-3.rst
+   * - clean-3 ECO 1
+     - 1ca4fc8 (clean clone)
+     - make eco1 on clean-3's base, whose edits came out in another order than clean-2's (Python's hash seed): 142 cells; held route 174 markers after 24 passes, antenna session 16; recorded sign-off SIGNOFF FAIL, 22 passed (routing: 16 markers, 10 shorts, in the ingest unit; drc: one m1.2 marker; lvs: 6 shorts; antenna, slack, clocks, electrical open); frozen passes (34 changes allowed); make clock-report fails (clk skew 0.566 ns, pin slew 0.190 ns)
+     - -8.761 (sign-off, extracted; the near-wire comparison)
+     - -238.3 (sign-off)
+     - +0.052 (sign-off)
+     - not run
+     - 16 markers, 10 shorts (sign-off)
+     - 837,741 (sign-off)
+     - clean-3.rst
+   * - clean-3 ECO 2
+     - 1ca4fc8 (clean clone)
+     - make eco2 on clean-3's ECO 1: 113 cells; held route 8 markers, antenna session 0; recorded sign-off SIGNOFF FAIL, 22 passed (routing, drc and lvs on ECO 1's markers and shorts; slack: setup at ss on the quality flag; antenna, clocks, electrical open); frozen passes with the narrowed exception, 19 changes allowed, none of the five base link flops changed; shift-mode hold passes, so its pending row is unused
+     - -10.370 (sign-off, extracted; the quality flag)
+     - -296.1 (sign-off)
+     - +0.048 (sign-off)
+     - not run
+     - ECO 1's 16 markers (sign-off)
+     - 839,150 (sign-off)
      - clean-3.rst
    * - clockhold-1
      - 2509c1c (tests/eco_clock_hold.tcl)

@@ -54,15 +54,32 @@ ECO 2's stage began at 22:48 on clean-3's ECO 1: 69 cells of the changed logic w
 
 The 19 allowed changes are the revision's 19 new flops: 13 of chi2_limit and its enable, the formatter's flag, the FIFO's four new column flops and link_port.link_data[7]$_DFFE_PP_, whose entry matched, since no entry is left without a change. None of link_data[17], [27], [37], [47] and [57] changed, so the five base flops of the link bus that the old entry hid pass the check. This layout is clean-3's ECO 2, not clean-2's, which cannot be rebuilt (above).
 
-The whole ``signoff run signoff/trf_eco2.toml -j 6`` on the same layout, without ``--record`` (build/signoff/eco2_clean3 in the clone), had not ended at landing. Of its checks, 20 had passed (frozen among them), antenna, electrical and clocks were open, and three had failed:
+A first whole ``signoff run signoff/trf_eco2.toml -j 6`` on that layout, without ``--record`` (build/signoff/eco2_clean3 in the clone), had not ended when the previous stop landed, and the session that ran it ended with it.
 
-- routing: 16 markers (2 met1 spacing, 6 met1 shorts, 8 met2 shorts, 10 shorts in all) in the ingest unit near x 715 to 741 um, y 523 to 543 um, where clean-2's ECO 1 left its one marker. They are clean-3's ECO 1 markers, which ECO 2 carries.
-- slack: setup at ss -10.37 ns on the quality flag (scheduler/queue_head[1] to formatter/record_quality), 345 of 17,606 endpoints. Hold in the shift mode passes, so the pending row for it failed as unused: this ECO 2 did not shorten the link_clk port net.
+Recorded sign-off of the ECO layouts
+------------------------------------
 
-- lvs: 6 shorts, the routing shorts of the same area (for example t0_rdata0[4] with net36086 near 723, 526 um).
+In the next session the cache folder came back with the clone, and the recorded runs ran on clean-3's ECO layouts as they stood, one after the other so that ``--record`` never wrote runs/signoff.csv twice at once: ``signoff run signoff/trf_eco1.toml -j 8 --record`` from 00:11 (1,318 s), then ``signoff run signoff/trf_eco2.toml -j 8 --record`` (1,478 s), each followed by ``make scan-shift``, ``make reset-x`` and ``make clock-report`` with CHECK_VARIANT set (a script beside the clone, not in the repository). The base's recorded run had ended in the previous session at 23:44 with the figures of clean-2's base, so the clone's runs/signoff.csv kept its base rows.
 
-DRC, rtl, goals and record had not reported. The pending file still carries clean-2's figures; the recorded runs of ``make signoff`` renew them.
+**trf_eco1: SIGNOFF FAIL**, 22 passed; failed: routing, drc, lvs; open: antenna, slack, clocks, electrical.
 
+- frozen: passed, 9 of 9 items; the two exceptions allow 34 clock-tree changes, and none is left without a change. 142 cells added, none removed, resized or moved, 805 nets rerouted.
+- routing: 16 markers, 2 met1 spacing, 6 met1 shorts and 8 met2 shorts, 10 shorts in all, in the ingest unit near x 714 to 741 um, y 523 to 543 um (for example ingest/net34477 with net35903 on met1 at 716.91, 525.81 um). The pending row for clean-2's single met2 marker failed as unused.
+- drc: one m1.2 spacing marker at (715.12, 532.14); the pending row for clean-2's m2.2 marker failed as unused.
+- lvs: 6 shorts in the same area, for example t0_rdata0[4] with net36086 and net38792 with the tie nets net80 and net81 of t0_bank0.
+- slack (open): setup at ss -8.761 ns, engine/e2_time_fraction[2] to engine/e3_near_wire, 331 of 17,556 endpoints, 238.3 ns in all; hold +0.052 ns worst.
+- clocks (open): 187.85 ps at tt at config_registers/cfg_near_radius[8] CLK, 55 of 8,580 pins over 150 ps. electrical (open): 1,236 slew and 270 capacitance pins over at ss. antenna (open): 232 nets.
+- Own checks: ``make scan-shift`` and ``make reset-x`` passed; ``make clock-report`` failed on clk skew (0.566 ns) and clock pin slew (clk 0.190 ns on 45 pins, link_clk 0.174 ns on 10).
+
+**trf_eco2: SIGNOFF FAIL**, 22 passed; failed: routing, drc, lvs, slack; open: antenna, clocks, electrical.
+
+- frozen: passed, 9 of 9 items, with the narrowed entry ``link_port.link_data[7]$_DFFE_PP_``: clock_tree and placement 0 changes, 19 clock-tree changes allowed, and no except entry without a change. 113 cells added, none removed, resized or moved, 730 nets rerouted. None of the base's link_data[17], [27], [37], [47] and [57] changed.
+- routing, drc, lvs: ECO 1's 16 markers, m1.2 marker and 6 shorts, which ECO 2 carries unchanged; ECO 2's own routes ended at 0 markers.
+- slack: setup at ss -10.370 ns on the quality flag, scheduler/queue_head[1] to formatter/record_quality, 345 of 17,606 endpoints, 296.1 ns in all. Hold passes in both modes (worst +0.048 ns, shift mode at ff), so the pending row for clean-2's shift-mode hold failed as unused: this ECO 2 did not shorten the link_clk port net.
+- clocks (open): 187.84 ps at tt, 55 of 8,599 pins over. electrical (open): 1,363 slew pins over at ss, worst the new chi2_limit flops' enable (9.094 ns), and 277 capacitance pins. antenna (open): 240 nets, gate_test_enable among them (ratio 1,513.5).
+- Own checks: ``make scan-shift`` and ``make reset-x`` passed; ``make clock-report`` failed on clk skew (0.588 ns) and clock pin slew (clk 0.190 ns on 45 pins, link_clk 0.179 ns on 10).
+
+The recorded figures of both runs are the clone's runs/signoff.csv rows for trf_eco1 and trf_eco2 (setup -8.76126 and -10.3703 ns, hold +0.052006 and +0.047507 ns). They are not committed as the project's runs/signoff.csv, because the ECO layouts that the committed flow builds are clean-4's (runs/clean-4.rst).
 
 Log: /var/cache/morava-trf/clean/make_final.log (not in the repository); the run's steps are in ../run.log beside the clone, and the rest in ../make_signoff.log.
 

@@ -151,7 +151,7 @@ Tools: the machine's `signoff` command (the project's sign-off; only SIGNOFF PAS
 | `make pictures` | layout and congestion pictures of the final database |
 | `make handoff` | GDS, LEF abstract, Liberty at ss, tt and ff, netlists with and without supplies, SPEF per corner and the SDC of each mode, in build/handoff/base and build/handoff/eco2 (below) |
 | `make stage-area` | standard-cell area after each saved stage, with diodes, tree, hold and repair cells |
-| `make eco1`, `eco2` | the physical ECO stages on the base's and ECO 1's final databases, each in two sessions: edit, place and held route (5_5_<eco>_routed.odb), then the antenna round and finish (5_route.odb), then GDS |
+| `make eco1`, `eco2` | the physical ECO stages on the base's and ECO 1's final databases, each in sessions of their own: edit, place and held route (5_5_<eco>_routed.odb), the antenna round (5_5_<eco>_antenna.odb), up to three cleanup passes at the markers left (ECO_CLEANUP_PASSES; 5_route.odb), then GDS; an antenna or cleanup session that the router stops on a pin without an access point runs again with that net's wire destroyed (scripts/eco_session.sh) |
 | `tests/eco_wire_hold.sh <routed .odb> held\|control <folder>` | the ECO stages' held routes on a small routed design (the flow's gcd example), in both sessions; the control mode, without the hold, is its bad input and fails |
 | `make eco1-src`, `eco2-src` | copies of the RTL, model and testbench with the revisions' patches, in build/eco |
 | `make eco1-bench`, `eco2-bench`, `eco1-mutants`, `eco2-mutants` | the sign-off command's bench and mutants on those copies |
