@@ -206,5 +206,5 @@ What was not checked
 - The views come from the base of clean-2 (release 1.0), which is not signed off. It misses setup by 2.069 ns at ss on 316 endpoints, breaks slew limits on 859 pins and capacitance limits on 252 at ss, clock pin slew on ten link_clk pins (166.8 ps at tt), the clock skew target (0.580 ns at ss) and the antenna rule on 215 nets, among them SRAM inputs (signoff/pending). Hold, the grid, LVS, DRC, routing and the static drop pass. The figures in these notes carry those faults.
 - The GDS carries the flow's metal density fill on met1 to met4 (datatype 28). The sign-off command's DRC did not check density, so the chip's density check must include the block's area.
 - The timing views hold no power data, and they model the functional mode only. Capture mode is not timed.
-- The views of trf_eco2 were written by ``make handoff-eco2`` from clean-2's ECO 2 layout (release 1.0), and every hand-off check passes on them. That layout fails sign-off: hold in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers, setup at ss by 9.874 ns on the quality flag, one met2 spacing marker that ECO 1 left, and the base's and ECO 1's open items (signoff/pending). Its link_clk port net is routed directly (604 um), where the base's runs 3,630 um, so its link_clk insertion is about 2.3 ns shorter at ss than the base's (its views' clock-to-output on link_valid is 1.882 ns slow and 0.665 ns fast against the base's 2.298 and 0.820 ns), and a chip that integrates both revisions cannot take one clock figure for both. These views are not for integration; they are written again from the next ECO 2 layout. The frozen check, which holds the pins, clock tree and placement of an ECO 2 layout to its ECO 1's, passes with its exceptions narrowed to the revision's own new flops on the ECO 2 layout of run clean-3, not on the layout of these views.
+- The views of trf_eco2 were written by ``make handoff-eco2`` from clean-2's ECO 2 layout (release 1.0), and every hand-off check passes on them. That layout fails sign-off: hold in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers, setup at ss by 9.874 ns on the quality flag, one met2 spacing marker that ECO 1 left, and the base's and ECO 1's open items (signoff/pending). Its link_clk port net is routed directly (604 um), where the base's runs 3,630 um, so its link_clk insertion is about 2.3 ns shorter at ss than the base's (its views' clock-to-output on link_valid is 1.882 ns slow and 0.665 ns fast against the base's 2.298 and 0.820 ns), and a chip that integrates both revisions cannot take one clock figure for both. That layout no longer exists, and clean-2's ECO stages cannot build it again. These views are not for integration; they are to be written again from the ECO 2 layout that the flow now builds (run clean-4), which has not been done. The frozen check, which holds the pins, clock tree and placement of an ECO 2 layout to its ECO 1's, passes with its exceptions narrowed to the revision's own new flops on clean-4's ECO 2 layout, not on the layout of these views. clean-4's ECO 2 again draws the link_clk port net short and misses hold in the shift mode by 1.528 ns at ss.
 - In the base, the link_clk port net runs 3,630 um from the pin to clkbuf_0_link_clk, 597 um away, and loads the pin with about 0.69 pF at ss. That detour is in the link_clk insertion delays above. A later base build that routes the net directly shortens link_clk's insertion by about 2.3 ns at ss, and the chip's tree must then be balanced again.

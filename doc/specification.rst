@@ -458,6 +458,6 @@ The router keeps its view of the design between two routes in one session, and a
 
 The clean-checkout run clean-2 built both revisions this way from its own base (runs/clean-2.rst). ECO 1's antenna session left one met2 spacing marker, between a net that it had freed and a VPWR via stack, from its 10th iteration to its last; ECO 2 keeps it. ECO 2's routes ended at no markers, but a net that the stage frees is drawn again and can take a new path. The link_clk port net, whose base route runs 3,630 um round the east edge for a 597 um span, came within 0.5 um of a new cell and was drawn in 604 um. link_clk's tree then arrives about 2.3 ns earlier at ss, and four link_clk to clk crossings into synchronizers miss hold in the shift mode by up to 1.546 ns. ``make wire-changes`` counts 631 nets of the same pins that ECO 2 drew to a new length. So the stage must keep the path of a clock net that it frees, as its global route or its wire less the shapes beside the new cell, and must end with a step that frees the nets around a marker that the antenna session leaves. The first is not written yet; the second is (below).
 
-Since then the stage ends with cleanup passes (flow/eco_cleanup.tcl), each in a session of its own, while markers remain, up to three (ECO_CLEANUP_PASSES). A pass frees the nets that the last route's markers name and every net with a shape within 5, 10 or 15 um of a marker, by the pass's number, holds the rest as the first route does, and routes. Where the router stops an antenna or cleanup session because a pin has no access point (DRT-1231), scripts/eco_session.sh runs the session again with that pin's net freed and its wire destroyed, up to three attempts. And scripts/eco_patch.py runs with a fixed string hash seed: before, each run's seed set the order of the edits, and with it the new cells' names and the route, so that clean-2's ECO layouts could not be built again (run clean-3). On clean-3's base, which repeats clean-2's, run clean-4 built ECO 1 this way (runs/clean-4.rst). Its held route left 35 markers and its antenna session 14, after a first attempt that the router stopped at the RESET_B pin of ingest/candidate_event_time[11], whose reset net the session had freed beside a new diode. The cleanup passes left 3, 1 and 1: a met1 short between t0_rdata0[6] and net38770 at (714.15, 532.95) um stays. Every ECO 1 built so far (clean-2, clean-3, clean-4) left its markers in the same place of the ingest unit, among the t0_rdata0 nets near x 714 to 745 um and y 523 to 543 um, where the base's route has none; the cause is not found.
+Since then the stage ends with cleanup passes (flow/eco_cleanup.tcl), each in a session of its own, while markers remain, up to three (ECO_CLEANUP_PASSES). A pass frees the nets that the last route's markers name and every net with a shape within 5, 10 or 15 um of a marker, by the pass's number, holds the rest as the first route does, and routes. Where the router stops an antenna or cleanup session because a pin has no access point (DRT-1231), scripts/eco_session.sh runs the session again with that pin's net freed and its wire destroyed, up to three attempts. And scripts/eco_patch.py runs with a fixed string hash seed: before, each run's seed set the order of the edits, and with it the new cells' names and the route, so that clean-2's ECO layouts could not be built again (run clean-3). On clean-3's base, which repeats clean-2's, run clean-4 built ECO 1 this way (runs/clean-4.rst). Its held route left 35 markers and its antenna session 14, after a first attempt that the router stopped at the RESET_B pin of ingest/candidate_event_time[11], whose reset net the session had freed beside a new diode. The cleanup passes left 3, 1 and 1: a met1 short between t0_rdata0[6] and net38770 at (714.15, 532.95) um stays. Every ECO 1 built so far (clean-2, clean-3, clean-4) left its markers in the same place of the ingest unit, among the t0_rdata0 nets near x 714 to 745 um and y 523 to 543 um, where the base's route has none; the cause is not found. ECO 2 on that layout left 6 markers after its held route and none after its antenna session, so ECO 1's short is its only one. Like clean-2's ECO 2, it drew the link_clk port net short, and it misses hold in the shift mode by 1.528 ns at ss on the same four crossings.
 
 eco2-1 also missed setup at tt by 5.723 ns, on the new flag's path: the base cell that drives the selected track's chi-square bit now also drives the revision's comparator, up to 512 um away, with 14 ns of slew at ss. The placement estimate saw no slew problem on that branch: the ECO's route made the net 0.700 pF, about seven times its placement estimate. So the stage now puts a buffer beside each base driver whose net reaches a new cell more than 100 um away, in order of distance, and within the cell budget of 150 less the cells so far and 25 for the scan hold cells. The base driver then sees one buffer input. At placement this gives the chi-square flag 28 buffers, 113 cells in all; the near-wire update reaches its budget with 17, and 69 to 71 such nets stay without one. The buffers ran to routed layouts in trial eco2j and in clean-2, where setup at tt passes on the flag. Room beside the changed registers (review R32) is still the larger fix.

@@ -456,6 +456,26 @@ One row for each flow run that decided something. Timing is the flow's own repor
      - ECO 1's 16 markers (sign-off)
      - 839,150 (sign-off)
      - clean-3.rst
+   * - clean-4 ECO 1
+     - bceb528 (clean clone with clean-3's base), moved to 1412358 before the antenna session
+     - make eco1 with the fixed edit order: 143 cells, 287 nets; held route 35 markers after 24 passes; antenna session stopped once on DRT-1231 (an unchanged reset pin beside a new diode), then ran again with that net's wire destroyed: 74 diodes, 14 markers; cleanup passes 3, 1, 1 (one met1 short left, t0_rdata0[6] with net38770); sign-off SIGNOFF FAIL, 22 passed, with clean-2's pending rows, SIGNOFF OPEN, 23 passed, with the rows renewed; frozen passes (34 changes allowed)
+     - -8.934 (sign-off, extracted; the near-wire comparison)
+     - -238.4 (sign-off)
+     - +0.049 (sign-off)
+     - not run
+     - 1 met1 short, also an LVS short (sign-off)
+     - 837,676 (sign-off)
+     - clean-4.rst
+   * - clean-4 ECO 2
+     - 1412358 (clean clone)
+     - make eco2 on clean-4's ECO 1: 113 cells, 193 nets; held route 5,709 to 6 markers in 24 passes, antenna session (24 diodes) to 0 in 12 iterations; sign-off SIGNOFF FAIL, 22 passed, with clean-2's pending rows, SIGNOFF OPEN, 23 passed, with the rows renewed; frozen passes with the narrowed exception (19 changes allowed); shift-mode hold fails again (-1.528 ns at ss): the link_clk port net drawn short, as in clean-2
+     - -9.658 (sign-off, extracted; the quality flag)
+     - -298.3 (sign-off)
+     - -1.528 at ss in the shift mode (sign-off)
+     - not run
+     - ECO 1's short (sign-off)
+     - 839,082 (sign-off)
+     - clean-4.rst
    * - clockhold-1
      - 2509c1c (tests/eco_clock_hold.tcl)
      - the ECO stages' clock wire hold on the flow's gcd example: 14 buffers beside clock sinks, detailed route to 0 markers; 0 of 6 clock nets moved with the hold, 2 without (the control)

@@ -8,24 +8,32 @@ The picture is the base revision's final layout of release 1.0 (run clean-2, not
 
 ## Status
 
-Nothing is signed off. This README's figures come from the runs that each line names, clean-2's from its layouts at commit 431dc63.
+Nothing is signed off. This README's figures come from the runs that each line names: the base's from clean-2's layout at commit 431dc63, which clean-3 built again exactly, and the later revisions' from clean-4's layouts, built by the ECO stages of commit 1412358 on that base (runs/clean-4.rst).
 
-**Release 1.0 is commit 431dc63**, built from a clean checkout by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run clean-2, runs/clean-2.rst), then checked by `signoff run <configuration> --release` for trf, trf_eco1 and trf_eco2 (runs/release-1.0.rst). It goes out with its misses listed:
+**Release 1.0 is commit 431dc63**, built from a clean checkout by `make signoff NUM_CORES=8 SIGNOFF_ARGS=--record` (run clean-2, runs/clean-2.rst), then checked by `signoff run <configuration> --release` for trf, trf_eco1 and trf_eco2 (runs/release-1.0.rst). It went out with its misses listed:
 
 | Configuration | Recorded verdict (clean-2, `--record`) | Release verdict (`--release`) |
 |---|---|---|
 | trf (base) | SIGNOFF OPEN, 24 passed; open: antenna, slack, clocks, electrical | SIGNOFF FAIL, 25 passed; failed: antenna, slack, clocks, electrical |
-| trf_eco1 (near-wire update) | SIGNOFF FAIL, 23 passed; failed: routing and drc (one met2 spacing marker, listed since in signoff/pending); open: antenna, slack, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, antenna, drc, slack, clocks, electrical |
+| trf_eco1 (near-wire update) | SIGNOFF FAIL, 23 passed; failed: routing and drc (one met2 spacing marker); open: antenna, slack, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, antenna, drc, slack, clocks, electrical |
 | trf_eco2 (both revisions) | SIGNOFF FAIL, 23 passed; failed: routing, drc (ECO 1's marker) and slack (setup at ss, and hold in the shift mode on four link_clk to clk crossings); open: antenna, clocks, electrical | SIGNOFF FAIL, 24 passed; failed: routing, antenna, drc, slack, clocks, electrical |
 
-The release bars let nothing stay open, so every pending row fails them. Every miss of the three configurations now has its row in signoff/pending, with its figure from clean-2 and its cause. At 431dc63 the rows still carried the figures of eco-2, eco1-3 and eco2-1, and ECO 1's marker and ECO 2's shift-mode hold had none; that is why the recorded ECO verdicts are SIGNOFF FAIL.
+Release 1.0's ECO layouts cannot be built again: its ECO stages ordered their edits by Python's string hash seed, which changes from run to run (run clean-3). The ECO stages now run that script with a fixed seed and end with cleanup passes at the markers left, and clean-4 built both revisions with them on the base that clean-3 had built again. These are the ECO layouts that `make` builds now:
 
-- **Base.** Setup at ss misses by 2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. Slew and capacitance limits are broken on 859 and 252 pins at ss, mostly long nets into and out of the SRAMs. Ten link_clk pins have 166.8 ps of clock slew at tt (limit 150 ps), and 215 nets break the antenna rule. Hold (+0.052 ns worst), routing, DRC, LVS, the grid and the static drop (0.274% on VGND, 0.197% on VPWR) pass. The project's own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.580 ns at ss against 0.5 ns) and link_clk pin slew (0.174 ns).
-- **ECO 1.** `make eco1` added 143 cells (108 of the changed logic with 34 flops, 17 branch buffers, 18 scan hold delay cells) and moved none; the chains end within 1.97% of the shortest. Hold passes (+0.049 ns). Setup at ss is -8.954 ns at the near-wire comparison, the specification's known miss (eco1-3: -11.437 ns). The ECO's antenna session left one met2 spacing marker between a net that it had freed and a VPWR via stack, which fails routing and DRC. Slew, capacitance, clock pin slew (184.7 ps on the revision's leaves) and 221 antenna nets are open. `make clock-report` fails on clk skew (0.557 ns) and pin slew.
-- **ECO 2.** `make eco2` on ECO 1's layout added 113 cells (69 of the changed logic with 19 flops, 28 branch buffers, 16 scan hold delay cells) and moved none; the chains end within 1.96% of the shortest. Its two routes ended at 0 markers, but ECO 1's marker stays. Setup at tt passes; setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that arrives late in the cycle. Hold fails in the shift mode by 1.546 ns at ss on four link_clk to clk crossings into synchronizers: the stage's route left the link_clk port net to the router, which drew it in 604 um where the base has a 3,630 um detour, so link_clk's tree arrives about 2.3 ns earlier. The functional mode passes hold, and LVS and the grid pass. Slew (worst the enable of the new chi2_limit flops, 9.06 ns), capacitance, clock pin slew and 225 antenna nets are open. Own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.579 ns) and pin slew (clk 0.186 ns, link_clk 0.180 ns), and gives link_clk a mean insertion of 1.906 ns at ss against the base's 4.108 ns.
-- **Earlier runs.** The base of eco-2 (route-14 with the timing ECO, runs/eco-2.rst), ECO 1's eco1-3 and ECO 2's eco2-1 were the recorded verdicts before clean-2; the ECO stages' held routes were developed on trials eco2g to eco2j (runs/eco2-hold.rst) and tests/eco_wire_hold.sh (run wirehold-1). runs/README.rst lists every run.
+| Configuration | Recorded verdict (clean-4, `--record`, with clean-2's pending rows) | Verdict with the pending rows renewed to clean-4 |
+|---|---|---|
+| trf (base, clean-3) | SIGNOFF OPEN, 24 passed; open: antenna, slack, clocks, electrical | the same (the base's rows are unchanged) |
+| trf_eco1 | SIGNOFF FAIL, 22 passed; failed: routing and lvs (one met1 short), drc (only clean-2's unused pending row); open: antenna, slack, clocks, electrical | SIGNOFF OPEN, 23 passed; open: routing, antenna, lvs, slack, clocks, electrical |
+| trf_eco2 | SIGNOFF FAIL, 22 passed; failed: routing and lvs (ECO 1's short), drc (only the unused pending row); open: antenna, slack, clocks, electrical | SIGNOFF OPEN, 23 passed; open: routing, antenna, lvs, slack, clocks, electrical |
 
-Figures below come from clean-2's sign-off runs and own checks at commit 431dc63 unless the source names another run.
+Every miss of the three configurations has its row in signoff/pending with its figure and cause: the base's from clean-2, the revisions' from clean-4. The release bars let nothing stay open, so every pending row fails them.
+
+- **Base** (clean-2; clean-3 repeats it). Setup at ss misses by 2.069 ns on 316 endpoints in the engine's multiply-add stages and write-back, the scheduler's track state and the hit store's headers. Slew and capacitance limits are broken on 859 and 252 pins at ss, mostly long nets into and out of the SRAMs. Ten link_clk pins have 166.8 ps of clock slew at tt (limit 150 ps), and 215 nets break the antenna rule. Hold (+0.052 ns worst), routing, DRC, LVS, the grid and the static drop (0.274% on VGND, 0.197% on VPWR) pass. The project's own checks: the floorplan check (center column listed), scan shift, the broken-chain check, the reset run and the pictures pass; `make clock-report` fails on clk skew (0.580 ns at ss against 0.5 ns) and link_clk pin slew (0.174 ns).
+- **ECO 1** (clean-4). `make eco1` added 143 cells (108 of the changed logic with 34 flops, 17 branch buffers, 18 scan hold delay cells) and moved none; the chains end within 1.97% of the shortest. The frozen check passes. Hold passes (+0.049 ns). Setup at ss is -8.934 ns at the near-wire comparison, the specification's known miss. The held route left 35 markers, the antenna session 14 and the three cleanup passes 3, 1 and 1: one met1 short between t0_rdata0[6] and net38770 in the ingest unit fails routing and LVS (listed); DRC passes. Slew, capacitance, clock pin slew (185.2 ps on the revision's leaves) and 228 antenna nets are open. The project's own checks: the floorplan check (center column 64.4%, listed), scan shift, the four-state reset run and the pictures pass; `make clock-report` fails on clk skew (0.569 ns at ss) and clock pin slew (clk 0.187 ns on 30 pins, link_clk 0.174 ns on 10).
+- **ECO 2** (clean-4). `make eco2` on ECO 1's layout added 113 cells (69 of the changed logic with 19 flops, 28 branch buffers, 16 scan hold delay cells) and moved none; the chains end within 1.96% of the shortest. Its held route left 6 markers and its antenna session none, but ECO 1's short stays. The frozen check passes with its exceptions narrowed to the revision's new flops (19 clock-tree changes allowed, none of the base's link flops changed). Setup at tt passes; setup at ss is -9.658 ns on the new quality flag, whose logic starts from a base signal that arrives late in the cycle. Hold fails in the shift mode by 1.528 ns at ss on four link_clk to clk crossings into synchronizers: the stage's route left the link_clk port net to the router, which drew it close to its 597 um span where the base has a 3,630 um detour, so link_clk's tree arrives about 2.3 ns earlier, as in clean-2's ECO 2 (clean-3's kept the detour). The functional mode passes hold. Slew (worst the enable of the new chi2_limit flops, 9.41 ns), capacitance, clock pin slew and 228 antenna nets are open. The project's own checks: the floorplan check (center column 64.5%, listed), scan shift, the four-state reset run and the pictures pass; `make clock-report` fails on clk skew (0.593 ns at ss) and clock pin slew (clk 0.187 ns on 30 pins, link_clk 0.180 ns on 10), and gives link_clk's registers a mean arrival of 1.890 ns at ss against the base's 4.108 ns.
+- **Earlier runs.** clean-2's ECO layouts (release 1.0) and clean-3's are recorded in runs/clean-2.rst and runs/clean-3.rst; the base of eco-2 (route-14 with the timing ECO, runs/eco-2.rst), ECO 1's eco1-3 and ECO 2's eco2-1 came before; the ECO stages' held routes were developed on trials eco2g to eco2j (runs/eco2-hold.rst) and tests/eco_wire_hold.sh (run wirehold-1). runs/README.rst lists every run.
+
+Figures below come from clean-2's sign-off runs and own checks at commit 431dc63 for the base, and from clean-4's (ECO stages of commit 1412358) for the revisions, unless the source names another run.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -55,12 +63,12 @@ Figures below come from clean-2's sign-off runs and own checks at commit 431dc63
 | LVS | clean | clean | clean-2 base sign-off |
 | power | reported | 136.6 mW at tt | clean-2 base sign-off |
 | scan shift, reset simulation | pass | pass, pass (and the broken chain fails) | clean-2 base, `make scan-shift`, `scan-shift-bad`, `reset-x` |
-| ECO 1: cells added, moved; chains | 150, 300; within 2% | 143 (18 scan hold delay cells and 17 branch buffers among them; 74 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | clean-2 ECO 1 stage log |
-| ECO 1: hold; setup at ss | 0; 0 | +0.049 ns; -8.954 ns at the near-wire comparison (listed) | clean-2 ECO 1 sign-off |
-| ECO 1: routing and DRC | no markers | 1 met2 spacing marker (listed) | clean-2 ECO 1 sign-off |
-| ECO 2: cells added, moved; chains | 150, 300; within 2% | 113 (16 scan hold delay cells and 28 branch buffers among them; 26 antenna diodes besides, not counted), 0; 1,425 to 1,453 (1.96% of the shortest) | clean-2 ECO 2 stage log |
-| ECO 2: hold; setup at tt and ss | 0 | hold -1.546 ns at ss in the shift mode (listed), functional mode passes; setup passes at tt, -9.874 ns at ss on the quality flag (listed) | clean-2 ECO 2 sign-off |
-| ECO 2: routing and DRC | no markers | 1 marker, ECO 1's (listed) | clean-2 ECO 2 sign-off |
+| ECO 1: cells added, moved; chains | 150, 300; within 2% | 143 (18 scan hold delay cells and 17 branch buffers among them; 74 antenna diodes besides, not counted), 0; 1,424 to 1,452 (1.97% of the shortest) | clean-4 ECO 1 stage log |
+| ECO 1: hold; setup at ss | 0; 0 | +0.049 ns; -8.934 ns at the near-wire comparison (listed) | clean-4 ECO 1 sign-off |
+| ECO 1: routing, DRC, LVS | no markers, clean | 1 met1 short (listed in routing and LVS); DRC clean | clean-4 ECO 1 sign-off |
+| ECO 2: cells added, moved; chains | 150, 300; within 2% | 113 (16 scan hold delay cells and 28 branch buffers among them; 24 antenna diodes besides, not counted), 0; 1,425 to 1,453 (1.96% of the shortest) | clean-4 ECO 2 stage log |
+| ECO 2: hold; setup at tt and ss | 0 | hold -1.528 ns at ss in the shift mode (listed), functional mode passes; setup passes at tt, -9.658 ns at ss on the quality flag (listed) | clean-4 ECO 2 sign-off |
+| ECO 2: routing, DRC, LVS | no markers, clean | ECO 1's short (listed in routing and LVS); DRC clean | clean-4 ECO 2 sign-off |
 
 ## RTL freeze
 
@@ -107,6 +115,8 @@ Closed:
 - ECO 2's stage ran to its final layout and was signed off (eco2-1, SIGNOFF FAIL, every miss listed), with its own checks and `make handoff-eco2`.
 - The closing run, clean-2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout built the base from synthesis and both revisions from it, and recorded the three verdicts in runs/signoff.csv (runs/clean-2.rst). The base is SIGNOFF OPEN with its misses listed; the run does not meet the closure goal (see Open).
 - Release 1.0, commit 431dc63: the release runs of all three configurations (runs/release-1.0.rst), and `make handoff-base` and `make handoff-eco2` on clean-2's layouts, every hand-off check passing. The release goes out with its misses listed.
+- The frozen checks of both revisions: each exception of trf_eco1 and trf_eco2 matches only flops that its revision adds, and trf_eco2's link port entry names the one new flop, link_port.link_data[7]$_DFFE_PP_. The check passes in the recorded sign-offs of clean-4's ECO 1 and ECO 2 (34 and 19 clock-tree changes allowed, none of the base's link flops changed).
+- The ECO stages rebuild the same layout from the same start: scripts/eco_patch.py runs with a fixed string hash seed (outer seeds 1 and 2 gave identical edits). The stages end with up to three cleanup passes at the markers that the antenna session leaves, and run an antenna or cleanup session again where the router finds a pin without an access point (scripts/eco_session.sh). clean-4 built both revisions with them: ECO 1 ended at one marker, against clean-3's 16, and ECO 2's routes at none (runs/clean-4.rst).
 
 Open:
 - The closure goal, SIGNOFF PASS at level trf with the project's own checks passing, is not met. clean-2's base is SIGNOFF OPEN, and `make clock-report` fails. Its misses, each in signoff/pending:
@@ -116,16 +126,16 @@ Open:
   - Clock pin slew: ten link_clk pins at up to 166.8 ps at tt (limit 150 ps). The leaf clkbuf_4_1__f_link_clk drives the record FIFO's registers and, 636 um away, the buffer that flow/clock_balance.tcl placed for the far link_clk loads; that buffer needs a branch of its own. The flow's tree scripts have not changed since this cause was found (eco-2), so this miss has not had three attempts.
   - Clock skew at ss over registers and SRAM pins: 0.580 ns against 0.5 ns (`make clock-report`; eco-2: 0.774 ns).
 - The link_clk port net runs 3,630 um from its pin on the south edge to clkbuf_0_link_clk, 597 um away, in clean-2's base (690.6 fF at ss). That detour makes link_clk's insertion about 2.3 ns longer at ss than a direct route would, and ECO 2's route undid it (below). Its global route guides, kept in the database, run up met4 from the pin to y 938 um, east on met3 to the die's east edge at x 2,221 um, down met4 to y 103 um and back west to the buffer at x 1,656 um. It was found from ECO 2's hold paths in clean-2, and the base's route has not been changed.
-- ECO 1 (clean-2, SIGNOFF FAIL): one met2 spacing marker between ingest/_00763_, which the antenna session freed, and a VPWR via stack fails routing and DRC; the session's route did not move it in its last 15 iterations. Setup at ss is -8.954 ns at the near-wire comparison. Slew and capacitance on the revision's nets (its cells stand up to about 220 um from their registers, because no room is reserved beside them, review R32; 69 base nets that reach new cells far away have no branch buffer within the budget of 17), clock pin slew of 184.7 ps on the leaves that its flops join, and 221 antenna nets stay open.
-- ECO 2 (clean-2, SIGNOFF FAIL): hold in the shift mode (-1.546 ns at ss on four link_clk to clk crossings into synchronizers), because the stage freed the link_clk port net, whose route comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it 3 mm shorter. Setup at ss is -9.874 ns on the new quality flag, whose logic starts from a base signal that is ready 12.3 ns after its launch clock. The chi2_limit flops' enable has 9.06 ns of slew at ss, because the stage's placement estimate does not show it, so the sizing step leaves its driver as it is. ECO 1's marker stays, and 225 nets break the antenna rule, among them the base's gate_test_enable, which ECO 2's routes drew again and the antenna round does not repair.
-- The ECO stage's fixes that these runs call for, none written yet. `make wire-changes` shows that nets which the stage frees can be drawn again on a new path: 631 of ECO 2's changed nets kept their pins, and four base nets lost detours of about 3 mm, link_clk among them. The fixes: keep the route of a clock net that the stage frees (or at least its global route); a last step that frees the nets around a marker that the antenna session leaves and routes them again; the antenna round on every net that the router drew again, not only the revision's; and sizing by extracted slew after the route.
+- ECO 1 (clean-4): one met1 short between t0_rdata0[6] and net38770 in the ingest unit fails routing and LVS; the three cleanup passes did not move it in its last two. Every ECO 1 built so far (clean-2, clean-3, clean-4) left its markers in that one place, among the t0_rdata0 nets near x 714 to 745 um and y 523 to 543 um, where the base's route has none, and the cause is not found. A pass that destroys the marker nets' wires is not tried. Setup at ss is -8.934 ns at the near-wire comparison. Slew and capacitance on the revision's nets (its cells stand up to about 220 um from their registers, because no room is reserved beside them, review R32; 69 base nets that reach new cells far away have no branch buffer within the budget of 17), clock pin slew of 185.2 ps on the leaves that its flops join, and 228 antenna nets stay open.
+- ECO 2 (clean-4): hold in the shift mode (-1.528 ns at ss on four link_clk to clk crossings into synchronizers), because the stage freed the link_clk port net, whose route comes within 0.5 um of a new cell on li1 or met1 (the stage's rule for clock nets), and the router drew it about 3 mm shorter. Setup at ss is -9.658 ns on the new quality flag, whose logic starts from a base signal that is ready 12.3 ns after its launch clock. The chi2_limit flops' enable has 9.41 ns of slew at ss, because the stage's placement estimate does not show it, so the sizing step leaves its driver as it is. ECO 1's short stays, and 228 nets break the antenna rule.
+- The ECO stage's fixes that these runs call for and that are not written yet. `make wire-changes` showed on clean-2's layouts that nets which the stage frees can be drawn again on a new path: 631 of ECO 2's changed nets kept their pins, and four base nets lost detours of about 3 mm, link_clk among them. The fixes: keep the route of a clock net that the stage frees (or at least its global route); the antenna round on every net that the router drew again, not only the revision's; and sizing by extracted slew after the route. The step that frees the nets around the markers left and routes them again is written (the cleanup passes).
 - The port paths from rst_n and scan_en, whose input delay is referenced to a tree pin, lost 0.35 to 0.55 ns with the balanced tree, and a reset net of the configuration registers took a 3,988 um global route for a 386 um span in one run (wirecap-1).
 - flow/pdn_channels.tcl runs at the end of the timing ECO and belongs in the floorplan's grid step; it moves there with the next full build, which rebuilds every stage.
 - Global routing with the reserves restored to 0.45 on met1 and 0.35 on met2: three placements missed it (route-2 to route-4), so the flow keeps route-1's 0.35 and 0.30.
 - The ECO room: no room is reserved until it can be placed at the registers that the near-wire revision changes (review R32), and the south strip's route budget (R31).
-- Every sign-off miss stands in signoff/pending with its figure from clean-2 and its cause.
-- ECO 2's frozen check names only the revision's new link port flop (link_port.link_data[7]$_DFFE_PP_) among its exceptions and passes with it on clean-3's ECO 2 layout, 19 clock-tree changes allowed, all the revision's new flops. It has not run on clean-2's ECO 2 layout, which did not survive on this machine and cannot be built again exactly (below). clean-3's ECO 2 fails routing on 16 markers that its ECO 1 left (runs/clean-3.rst); its recorded sign-off has not run.
-- The ECO stages do not rebuild exactly. scripts/eco_patch.py writes its edits in an order that depends on Python's string hash seed, so each run names and places the new cells differently, and the routes differ: clean-3's ECO 1 ended its held route at 174 markers and its antenna session at 16, where clean-2's ended at 15 and 1. A fixed seed or ordered sets in that script would fix it.
+- Every sign-off miss stands in signoff/pending with its cause, the base's with clean-2's figures and the revisions' with clean-4's.
+- The views of trf_eco2 (`make handoff-eco2`, doc/integration.rst) were written from clean-2's ECO 2 layout, which no longer exists; they have not been written again from clean-4's.
+
 ## Size
 
 The specification (section Size) corrects the planned size from the requirements' estimate of about 38,000 cells to 76,000 cells, the figure of the sign-off limits. The estimate did not hold because of the refit engine, whose 21 multipliers and two squarers take their operand widths from the number formats of the specification. The engine alone has 65,610 cells. The synthesized netlist of signoff-1 has 97,187 cells (670,411 um2 with scan flops), 1.28 times the planned size and within sign-off's bar of 1.5 times (114,000 cells). N_CONTEXTS is 11, the smallest count that keeps the workload at 72 cycles per track, and the outline follows from the measured cell area at 44% utilization.
