@@ -116,7 +116,7 @@ Closed:
 - The closing run, clean-2: `make signoff SIGNOFF_ARGS=--record` from a clean checkout built the base from synthesis and both revisions from it, and recorded the three verdicts in runs/signoff.csv (runs/clean-2.rst). The base is SIGNOFF OPEN with its misses listed; the run does not meet the closure goal (see Open).
 - Release 1.0, commit 431dc63: the release runs of all three configurations (runs/release-1.0.rst), and `make handoff-base` and `make handoff-eco2` on clean-2's layouts, every hand-off check passing. The release goes out with its misses listed.
 - The frozen checks of both revisions: each exception of trf_eco1 and trf_eco2 matches only flops that its revision adds, and trf_eco2's link port entry names the one new flop, link_port.link_data[7]$_DFFE_PP_. Their results are under Status.
-- The ECO stages rebuild the same layout from the same start: scripts/eco_patch.py runs with a fixed string hash seed (outer seeds 1 and 2 gave identical edits). The stages end with up to three cleanup passes at the markers that the antenna session leaves, and run an antenna or cleanup session again where the router finds a pin without an access point (scripts/eco_session.sh). clean-4 built both revisions with them: ECO 1 ended at one marker, against clean-3's 16, and ECO 2's routes at none (runs/clean-4.rst).
+- The ECO stages' edits no longer depend on the run: scripts/eco_patch.py runs with a fixed string hash seed (outer seeds 1 and 2 gave identical edits, and clean-4's stage wrote the same file). No second build of the ECO layouts has run to show that the whole stage repeats, as the base does at a fixed thread count. The stages end with up to three cleanup passes at the markers that the antenna session leaves, and run an antenna or cleanup session again where the router finds a pin without an access point (scripts/eco_session.sh). clean-4 built both revisions with them: ECO 1 ended at one marker, against clean-3's 16, and ECO 2's routes at none (runs/clean-4.rst).
 
 Open:
 - The closure goal, SIGNOFF PASS at level trf with the project's own checks passing, is not met. clean-2's base is SIGNOFF OPEN, and `make clock-report` fails. Its misses, each in signoff/pending:
